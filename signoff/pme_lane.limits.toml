@@ -1,0 +1,31 @@
+# PME lane partition: the specification's limits
+kind = "block"
+kit = "asap7"
+
+# Ceiling: twice the planned 21,000 cells
+cells = 42000
+
+[limits]
+# The 2.5% static drop is shared: 0.5% inside a lane, 2.0% at the top
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M5"
+
+[power]
+macro_mw.fakeram_256x64 = 2.0
+macro_mw.fakeram7_64x256 = 2.5
+
+# Functional core clock, 850 MHz
+[[timing.clock]]
+name = "*"
+modes = ["func"]
+period_ns = 1.176
+uncertainty_ns = [0.008, 0.035]
+
+# Scan shift at 200 MHz
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.035]

@@ -29,8 +29,8 @@ out_ready        in    1      clk       output beat taken when both high
 out_data         out   64     clk       4 offsets, offset i in bits 16i+15..16i
 out_last         out   1      clk       last beat of a tile
 scan_en          in    1      clk       scan shift enable, 0 in functional use
-scan_in          in    16     clk       scan chain inputs
-scan_out         out   16     clk       scan chain outputs
+scan_in          in    16     clk       scan chain inputs (chain 3 on clk_reg)
+scan_out         out   16     clk       scan chain outputs (chain 3 on clk_reg)
 ===============  ====  =====  ========  =======================================
 
 Chains 0 to 2 of ``scan_in`` and ``scan_out`` are the top's chains on ``clk``,

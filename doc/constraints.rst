@@ -1,0 +1,281 @@
+Timing constraints
+==================
+
+Both levels are timed in two modes, ``func`` and ``shift``, from one SDC per
+level. The SDC reads the mode from the environment variable ``SIGNOFF_MODE``,
+which signoff sets for each ``[[mode]]`` entry. A flow can set the Tcl
+variable ``::mode`` instead, and ``func`` is the default. All figures are in
+ps and fF, the units of the ASAP7 libraries.
+
+========================================  ====================================
+file                                      use
+========================================  ====================================
+``constraints/pme_top.sdc``               top level, sign-off modes
+``constraints/pme_top_flow.sdc``          top level in the flow
+``constraints/pme_lane.sdc``              lane, sign-off modes
+``constraints/pme_lane_flow.sdc``         lane in the flow
+``constraints/pme_lane_views.sdc``        lane, for writing its timing views
+``constraints/pme_budgets.tcl``           periods and budgets of both levels
+``constraints/pme_common.sdc``            uncertainty, derates, scan enable
+========================================  ====================================
+
+The flow files differ from the sign-off files in one respect: they leave
+``scan_en`` free. The views file leaves ``scan_en`` free as well, so that the
+lane's views keep the scan enable's arcs, and it puts no driving cell on
+``clk``, because ``write_timing_model`` would add that cell's delay to every
+arc. Views are written in a session with one corner loaded.
+
+Clocks and modes
+----------------
+
+=========  ========  ===========  ===========
+clock      port      ``func``     ``shift``
+=========  ========  ===========  ===========
+clk        clk       1176         5000
+clk_reg    clk_reg   5000         5000
+=========  ========  ===========  ===========
+
+The lane has only ``clk``, on its own ``clk`` port. The two top clocks are
+asynchronous. They are not put in clock groups, since every path between them
+keeps a bound (see Exceptions).
+
+Every clock has 35 ps of setup and 8 ps of hold uncertainty. Cells and nets
+are derated by 5% early and late. The fakeram macros have only a typical
+view, so their cell delays are derated by 10%. Clocks are ideal until the
+tree is built, and propagated once ``::clock_tree_built`` is set.
+
+In the sign-off modes ``scan_en`` is held by case analysis, at 0 in ``func``
+and at 1 in ``shift``. The flow leaves it free (design review, finding R13),
+because held at 1 on the ICGs' ``SE`` pins it would stop every gated clock in
+OpenSTA, and the flow would never see or repair a shift hold path. With
+``scan_en`` free, the flow times the scan enable like any other input.
+
+Where port budgets count from
+-----------------------------
+
+Every port delay counts from the mean clock arrival at the level's own
+registers, not from the clock pin. The SDC takes the reference from
+``at_mean_arrival``, which gives ``-clock`` alone before the tree is built
+and adds a ``-reference_pin`` at the register nearest the mean once it is.
+
+This settles a case from the design review. The plan allowed 611 ps from the
+last register to an output port (1176 - 35 - 530), but that register is
+clocked 450 to 520 ps after the ``clk`` pin. Counted from the pin, the 530 ps
+output delay would leave the register only 91 to 161 ps. Counted from the
+mean arrival, the register keeps its 611 ps, and the SoC's register that
+takes the output sees the same edge the same latency after the pin. The
+integration rule below makes that a requirement.
+
+Top ports
+---------
+
+All inputs are driven by a BUFx4_ASAP7_75t_R, clocks and resets included,
+and every output drives 5 fF. Every minimum delay is 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 23 23
+
+   * - ports
+     - clock
+     - ``func`` in, out
+     - ``shift`` in, out
+   * - input stream (``in_*``)
+     - clk
+     - 470, 530
+     - 2000, 2250
+   * - output stream (``out_*``)
+     - clk
+     - 470, 530
+     - 2000, 2250
+   * - register port (``reg_*``)
+     - clk_reg
+     - 2500, 2500
+     - 2000, 2250
+   * - ``scan_en``, and chains 0 to 2 and 4 to 15 of ``scan_in`` and
+       ``scan_out``
+     - clk
+     - 470, 530
+     - 2000, 2250
+   * - ``scan_in[3]``, ``scan_out[3]``
+     - clk_reg
+     - 470, 530
+     - 2000, 2250
+
+Chain 3 is the top's chain on ``clk_reg``, so its two pins are timed against
+``clk_reg``. Timed against ``clk`` they would be crossings.
+
+``rst_n`` and ``rst_reg_n`` carry a zero input delay on their own clock only
+to anchor their bounds (see Exceptions). They are held to no budget.
+
+Lane port budgets
+-----------------
+
+The lane's limits give only its clock, so its port budgets are ours. They
+must hold in all four placements with one SDC, and they split each path
+between a strip register and a lane boundary register into the top's share
+(the port delay) and the lane's share (the rest of the cycle). A lane is
+about 95 x 133 um with its pins in the middle of the short edge that faces
+the strip. The registers on the other side sit in the strip next to that
+edge, 60 to 110 um of wire away. We size for 130 um, which leaves 20 um for
+detours.
+
+The figures below were timed in OpenSTA at SS with RVT cells, a 60 ps clock
+slew, 5% derates and the platform's signal wire RC (32 ohm and 0.17 fF per
+um), on SDFHx1 scan flops. Two allowances are added to each side:
+
+* 30 ps of skew between a strip register and the lane's mean arrival. The
+  tree's taps are within 15 ps of each other, and below them the strip and
+  lane trees are built to one planned latency.
+* 30 ps of OCV. About 300 ps of each branch lies below the root gate cluster
+  and is shared with nothing on the other side, and 5% early on one side
+  and 5% late on the other make 30 ps.
+
+The top's share of a lane input, at the farthest lane pin:
+
+================================================  ==========  ==========
+item                                              own         broadcast
+                                                  register    register
+================================================  ==========  ==========
+clock to Q, SDFHx1                                91          91
+BUFx4 driving the strip wire                      60          69 + 109
+wire                                              48          8 + 30
+skew                                              30          30
+OCV                                               30          30
+total                                             259         367
+================================================  ==========  ==========
+
+The first column is a register for each lane, 130 um from its pin. The
+second is one register for all four lanes near the strip centre, through a
+BUFx4, 50 um of trunk, a BUFx4 for each side and 100 um to each of its two
+lanes. The top drives ``fill_*``, ``ctl_en``, ``ctl_reverse``, ``ctl_pass``,
+``ctl_key`` and ``rst`` this way. The input delay is 400 ps, which covers
+both.
+
+The top's share of a lane output is 130 um of wire (47 ps), the field's
+lane-to-channel select and collector enable (about three gates, 210 ps on
+the synthesized top), the register's setup (27 ps), skew and OCV, 344 ps in
+all. The output delay is 400 ps.
+
+That leaves the lane 741 ps on either side. A boundary register next to the
+pin needs about 95 ps on an input (pin buffer and setup) and 150 ps on an
+output (clock to Q, and a BUFx4 into the strip wire, which the SDC loads with
+23 fF: 130 um of wire and a register pin).
+
+Hold is checked at FF, with 60 um of wire. The top's shortest path to a lane
+pin takes 72 ps (41 clock to Q, 22 buffer, 9 wire), which is more than the
+48 ps of skew and OCV at FF, so the lane's inputs have a minimum delay of 0.
+On the outputs the strip register needs the data to stay 10 ps (hold) + 30
+ps (skew) + 18 ps (OCV) - 9 ps (wire) = 49 ps past the edge, so the lane's
+outputs have a minimum delay of -50. The lane thus holds them 50 ps past its
+mean edge, 58 ps with the hold uncertainty, and a flop with a BUFx4 takes
+63 ps at FF.
+
+The scan ports are wired through the strip between the top's west-edge pins
+and the lane, with no register. Their share on the top's side is the top's
+port budget plus 300 ps. That covers a port buffer, two repeated 110 um
+stages of about 110 ps each and the skew between the two levels' mean
+arrivals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - lane ports
+     - ``func``
+     - ``shift``
+     - min
+   * - ``rst``, ``ctl_*``, ``fill_*``, ``cur_offset``, ``nbr_offset`` (in)
+     - 400
+     - 400
+     - 0
+   * - ``win_valid``, ``win_offset``, ``sts_busy`` (out)
+     - 400
+     - 400
+     - -50
+   * - ``scan_en``, ``scan_in`` (in)
+     - 770
+     - 2300
+     - 0
+   * - ``scan_out`` (out)
+     - 830
+     - 2550
+     - 0
+
+All lane inputs are driven by a BUFx4_ASAP7_75t_R, ``clk`` included except in
+the views file, and all outputs drive 23 fF.
+
+At the top, the lanes are macros timed through their views, so the top's
+sign-off times each strip path whole and its SDC names no lane pin. The top
+must still keep to its share: a lane input must arrive within 400 ps of the
+mean clock edge (770 ps for a scan input), and a lane output must reach its
+strip register within 400 ps of the lane pin, setup included. The flat timing
+of both levels checks the split.
+
+Exceptions
+----------
+
+Every exception has its reason beside it in the SDC. There are no clock
+groups, no disabled arcs and no false path for setup.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 12 56
+
+   * - exception
+     - modes
+     - why it is true
+   * - ``set_case_analysis`` on ``scan_en`` (0 in ``func``, 1 in ``shift``),
+       both levels
+     - sign-off SDCs only
+     - The scan enable must be 0 in functional use, and it is 1 through a
+       whole shift.
+   * - ``set_max_delay -ignore_clock_latency`` from ``rst_n`` (one ``clk``
+       period) and from ``rst_reg_n`` (5000)
+     - both
+     - The pins are asynchronous and reach only the SETN and RESETN pins of
+       the two reset synchronizers. The bound makes an assertion act within
+       a cycle of its own clock.
+   * - ``set_false_path -hold`` from ``rst_n`` and ``rst_reg_n``
+     - both
+     - At release the second flop of a synchronizer still sees its reset
+       value, so only the first flop can go metastable, and the second one
+       resolves it. Removal at the first flop is therefore free.
+   * - ``set_max_delay -ignore_clock_latency``, ``clk_reg`` to ``clk`` (one
+       ``clk`` period) and ``clk`` to ``clk_reg`` (5000)
+     - both
+     - The request and acknowledge cross on two-flop synchronizers, and the
+       command, write data and read data that they qualify are held while
+       the request is up. With every crossing path shorter than one
+       destination period, held data has settled at least a cycle before the
+       synchronized bit can select it, and each first stage has most of a
+       cycle to resolve.
+   * - ``set_false_path -hold`` between ``clk`` and ``clk_reg``, both ways
+     - both
+     - The edges are unrelated, so a hold check between them means nothing.
+       A first stage may go metastable by design, and held data does not
+       change while it is selected.
+
+Integration rule
+----------------
+
+The SoC must clock the registers that drive and take the ``in_*``, ``out_*``
+and ``scan_*`` ports with the same latency after our ``clk`` pin as the mean
+clock arrival at our registers, at every corner, and likewise for the
+``reg_*`` ports on ``clk_reg``. Only then do the 470, 530 and 2500 ps budgets
+hold at the boundary. The planned latency is 450 to 520 ps at SS. The figure
+for each corner is signoff's ``clock_latency_ns`` for ``pme_top`` once the
+tree is built, and the integration notes carry it from there.
+
+Checks
+------
+
+Both SDCs were read in OpenSTA against Yosys netlists of the RTL mapped to
+ASAP7 cells, the lanes as macros at the top, in both modes and in the flow
+and views variants, before and after ``clock_tree_built``. No name failed to
+match, and ``check_setup`` was clean but for two known gaps. The lanes'
+``scan_out`` pins have no timing arc until the flow stitches the chains. In
+the ``shift`` sign-off mode plain OpenSTA passes no clock edge through an ICG
+whose ``SE`` is held at 1, so the registers behind the gates are untimed
+there, while signoff times them. ``signoff run --early`` on the same
+netlists passed ``sdc``, ``constrained`` and ``exceptions`` at both levels.

@@ -1,0 +1,16 @@
+// Root clock gate of one branch of the clock tree.
+module pme_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gated_clk
+);
+
+  ICGx4_ASAP7_75t_R u_cell (
+    .CLK(clk),
+    .ENA(enable),
+    .SE(scan_en),
+    .GCLK(gated_clk)
+  );
+
+endmodule

@@ -1,0 +1,46 @@
+// Winner output. A pixel's decision is complete at the end of phase 4; at the
+// end of phase 5 it is copied to the along-row register, for the next pixel's
+// candidate 1 in phase 6, and to the winner output register.
+module pme_lane_winner
+  import pme_pkg::*;
+(
+  input  logic                clk,
+  input  logic                reset,
+  input  logic                enable,
+  input  logic [2:0]          phase,
+
+  input  logic [OFFSET_W-1:0] best_offset,
+  input  logic                best_valid,
+  input  logic [9:0]          activity,
+
+  output logic [OFFSET_W-1:0] along_offset,
+  output logic                win_valid,
+  output logic [OFFSET_W-1:0] win_offset,
+  output logic                busy
+);
+
+  logic copy;
+
+  assign copy = enable && phase == 3'd5;
+
+  always_ff @(posedge clk) begin
+    if (copy) begin
+      along_offset <= best_offset;
+      win_offset <= best_offset;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      win_valid <= 1'b0;
+      busy <= 1'b0;
+    end
+    else begin
+      if (enable) begin
+        win_valid <= copy && best_valid;
+      end
+      busy <= (|activity) || win_valid;
+    end
+  end
+
+endmodule

@@ -152,10 +152,11 @@ lanes. The top drives ``fill_*``, ``ctl_en``, ``ctl_reverse``, ``ctl_pass``,
 ``ctl_key`` and ``rst`` this way. The input delay is 400 ps, which covers
 both.
 
-The top's share of a lane output is 130 um of wire (47 ps), the field's
-lane-to-channel select and collector enable (about three gates, 210 ps on
-the synthesized top), the register's setup (27 ps), skew and OCV, 344 ps in
-all. The output delay is 400 ps.
+The top's share of a lane output is 130 um of wire (47 ps), at most three
+gates before a boundary register in the strip (the handoff register takes
+``win_offset`` directly, and ``win_valid`` and ``sts_busy`` have registers of
+their own; 45 to 137 ps after placement), the register's setup (27 ps), skew
+and OCV. The output delay of 400 ps covers it with margin.
 
 That leaves the lane 741 ps on either side. A boundary register next to the
 pin needs about 95 ps on an input (pin buffer and setup) and 150 ps on an

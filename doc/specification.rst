@@ -33,7 +33,7 @@ Patch
 
 The cost of a candidate is the sum of absolute differences of 8-bit luma over
 a patch of 4 rows by ``W`` columns, where ``W`` is the RTL parameter
-``PATCH_W`` (4 to 8, set to 6). With ``h = floor((W - 1) / 2)`` the patch of
+``PATCH_W`` (4 to 8, set to 8 after the first synthesis, see below). With ``h = floor((W - 1) / 2)`` the patch of
 pixel ``(x, y)`` starts at
 
 * ``rx0 = clamp(x - h, 0, 192 - W)``
@@ -238,6 +238,26 @@ Hash
 
 The hash unit runs two of the mix's nine rounds a cycle in phases 0 to 4 of
 the slot before the pixel's slot, and holds ``H`` for the pixel's slot.
+
+Patch width
+~~~~~~~~~~~
+
+The patch width moves the lane's size most, through the align and SAD stages,
+and leaves the throughput unchanged. We set it from the first synthesis of
+the lane (``make`` target ``build/pme_lane/1_synth.v``, the same RTL at each
+width):
+
+=======  =======  =====
+PATCH_W  cells    flops
+=======  =======  =====
+4        11,005   1,440
+6        13,316   1,668
+8        15,259   1,896
+=======  =======  =====
+
+The plan expected about 21,000 cells a lane as placed, so ``PATCH_W`` is 8,
+the width nearest to it. Placement adds buffers, scan and repair to these
+counts.
 
 Top
 ---

@@ -76,6 +76,7 @@ module pme_lane
 
   // Slot sequencer
   logic [2:0] phase;
+  logic [SLOT_PHASES-1:0] phase_select;
   logic       begin_row;
   logic [7:0] plan_x;
   logic [5:0] plan_row;
@@ -98,6 +99,7 @@ module pme_lane
     .start_row       (ctl_row_q),
     .start_reverse   (ctl_reverse_q),
     .phase           (phase),
+    .phase_select    (phase_select),
     .begin_row       (begin_row),
     .plan_x          (plan_x),
     .plan_row        (plan_row),
@@ -129,7 +131,7 @@ module pme_lane
   );
 
   // Candidate generator
-  logic [OFFSET_W-1:0]          along_offset;
+  logic [OFFSET_W-1:0]          best_offset;
   logic                         decision;
   logic [WINDOW_BANKS-1:0][7:0] bank_address;
   logic [2:0]                   bank_shift;
@@ -143,6 +145,7 @@ module pme_lane
     .reset            (rst_q),
     .enable           (ctl_en_q),
     .phase            (phase),
+    .phase_select     (phase_select),
     .issue_valid      (issue_valid),
     .issue_first      (issue_first),
     .issue_first_row  (issue_first_row),
@@ -150,7 +153,7 @@ module pme_lane
     .build_ry0        (build_ry0),
     .current_offset   (cur_offset_q),
     .neighbour_offset (nbr_offset_q),
-    .along_offset     (along_offset),
+    .best_offset      (best_offset),
     .hash             (hash),
     .decision         (decision),
     .bank_address     (bank_address),
@@ -256,7 +259,6 @@ module pme_lane
   );
 
   // Select
-  logic [OFFSET_W-1:0] best_offset;
   logic                best_valid;
 
   pme_lane_select u_select (
@@ -280,8 +282,7 @@ module pme_lane
     .phase        (phase),
     .best_offset  (best_offset),
     .best_valid   (best_valid),
-    .activity     ({ctl_start_q, build_valid, issue_valid, bank_valid, read_valid, align_valid, partial_valid, cost_valid, best_valid, fill_valid_q}),
-    .along_offset (along_offset),
+    .activity     ({ctl_start_q, build_valid, issue_valid, bank_valid, read_valid, align_valid, partial_valid, cost_valid, best_valid}),
     .win_valid    (win_valid),
     .win_offset   (win_offset),
     .busy         (sts_busy)

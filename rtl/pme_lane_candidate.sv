@@ -2,9 +2,10 @@
 // pixel's candidates (indices 0, 3, 4, 5, 6, 2, 1 in phases 0 to 6), saturates
 // and clamps it to a legal offset, and registers the eight window bank
 // addresses of its target patch with the align controls and the legal offset.
-// Saturation and clamp are folded into one clamp to the intersection of both
-// ranges, and the target column and row are clamped in parallel adders, so the
-// stage is one add deep before the bank address.
+// Saturation and clamp fold into one clamp to the intersection of both ranges.
+// The clamp compares, the target column and the target row are each one
+// three-input add from the base and the displacement, so the stage is a single
+// add deep before the bank address mux.
 module pme_lane_candidate
   import pme_pkg::*;
 (

@@ -13,6 +13,7 @@ module pme_lane_sequencer
   input  logic       start_reverse,
 
   output logic [2:0] phase,
+  output logic [SLOT_PHASES-1:0] phase_select,
   output logic       begin_row,
 
   // Pixel whose hash starts in this phase 0
@@ -68,6 +69,22 @@ module pme_lane_sequencer
     end
     else if (enable) begin
       phase <= phase + 3'd1;
+    end
+  end
+
+  // The same phase one-hot, for the candidate select
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      phase_select <= SLOT_PHASES'(1);
+    end
+    else if (begin_row) begin
+      phase_select <= SLOT_PHASES'(2);
+    end
+    else if (slot_end) begin
+      phase_select <= SLOT_PHASES'(1);
+    end
+    else if (enable) begin
+      phase_select <= phase_select << 1;
     end
   end
 

@@ -1,6 +1,6 @@
-// Winner output. A pixel's decision is complete at the end of phase 4; at the
-// end of phase 5 it is copied to the along-row register, for the next pixel's
-// candidate 1 in phase 6, and to the winner output register.
+// Winner output. A pixel's decision is complete at the end of phase 4 and is
+// copied to the winner output register at the end of phase 5, in the same edge
+// that loads it into the candidate generator's along-row register.
 module pme_lane_winner
   import pme_pkg::*;
 (
@@ -11,9 +11,8 @@ module pme_lane_winner
 
   input  logic [OFFSET_W-1:0] best_offset,
   input  logic                best_valid,
-  input  logic [9:0]          activity,
+  input  logic [8:0]          activity,
 
-  output logic [OFFSET_W-1:0] along_offset,
   output logic                win_valid,
   output logic [OFFSET_W-1:0] win_offset,
   output logic                busy
@@ -25,7 +24,6 @@ module pme_lane_winner
 
   always_ff @(posedge clk) begin
     if (copy) begin
-      along_offset <= best_offset;
       win_offset <= best_offset;
     end
   end

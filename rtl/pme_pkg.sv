@@ -2,7 +2,7 @@
 package pme_pkg;
 
   // Patch
-  localparam int PATCH_W = 6;
+  localparam int PATCH_W = 8;
   localparam int PATCH_H = 4;
   localparam int PATCH_HALF = (PATCH_W - 1) / 2;
 

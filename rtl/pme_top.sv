@@ -134,6 +134,36 @@ module pme_top
     .lane0_last      (lane0_last)
   );
 
+  // Lane outputs, registered at the lane boundary before any strip logic
+  // uses them. The handoff registers are the exception and take win_offset
+  // straight from the pins, because the next lane must see a winner three
+  // cycles after its decision.
+  logic [3:0]       sts_busy;
+  logic [3:0]       win_valid;
+  logic [3:0][15:0] win_offset;
+  logic             lane_enable;
+  logic [3:0]       lane_busy_q;
+  logic [3:0]       lane_valid_q;
+  logic [3:0][15:0] lane_offset_q;
+  logic             lane_enable_q;
+
+  always_ff @(posedge clk_strip) begin
+    if (rst_core) begin
+      lane_busy_q <= 4'd0;
+      lane_valid_q <= 4'd0;
+      lane_enable_q <= 1'b0;
+    end
+    else begin
+      lane_busy_q <= sts_busy;
+      lane_valid_q <= win_valid;
+      lane_enable_q <= lane_enable;
+    end
+  end
+
+  always_ff @(posedge clk_strip) begin
+    lane_offset_q <= win_offset;
+  end
+
   // Sequencer
   logic            window_done;
   logic [6:0]      rows_written;
@@ -142,15 +172,12 @@ module pme_top
   logic            writeback_pending;
   logic            winners_all;
   logic            writes_landed;
-  logic [3:0]      sts_busy;
-  logic [3:0]      win_valid;
   logic            ctl_en;
   logic [3:0]      ctl_start;
   logic [3:0][5:0] ctl_row;
   logic            ctl_reverse;
   logic [3:0]      ctl_pass;
   logic [31:0]     ctl_key;
-  logic            lane_enable;
   logic [2:0]      phase;
   logic            pass_start;
   logic            first_pass;
@@ -173,8 +200,8 @@ module pme_top
     .writeback_pending (writeback_pending),
     .winners_all       (winners_all),
     .writes_landed     (writes_landed),
-    .lane_busy         (sts_busy),
-    .lane_win_valid    (win_valid),
+    .lane_busy         (lane_busy_q),
+    .lane_win_valid    (lane_valid_q),
     .ctl_en            (ctl_en),
     .ctl_start         (ctl_start),
     .ctl_row           (ctl_row),
@@ -225,7 +252,6 @@ module pme_top
   );
 
   // Offset field
-  logic [3:0][15:0] win_offset;
   logic [3:0][15:0] cur_offset;
   logic [15:0]      lane0_nbr_offset;
   logic             beat_valid;
@@ -242,15 +268,15 @@ module pme_top
     .reverse           (ctl_reverse),
     .cur_consume       (cur_consume),
     .nbr_consume       (nbr_consume),
-    .lane_enable       (lane_enable),
+    .lane_enable       (lane_enable_q),
     .readout_start     (readout_start),
     .cur_ready         (cur_ready),
     .nbr_ready         (nbr_ready),
     .writeback_pending (writeback_pending),
     .winners_all       (winners_all),
     .writes_landed     (writes_landed),
-    .win_valid         (win_valid),
-    .win_offset        (win_offset),
+    .win_valid         (lane_valid_q),
+    .win_offset        (lane_offset_q),
     .cur_offset        (cur_offset),
     .nbr_offset        (lane0_nbr_offset),
     .beat_valid        (beat_valid),

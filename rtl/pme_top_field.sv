@@ -48,7 +48,8 @@ module pme_top_field
     return reverse_pass ? 2'd3 - index : index;
   endfunction
 
-  // Winners are taken in the cycle in which the lanes see their slot enable
+  // Winners arrive through the lane boundary registers a cycle late, together
+  // with the slot enable that the lanes saw with them
   assign win_take = win_valid & {4{lane_enable}};
 
   // Channels
@@ -60,7 +61,7 @@ module pme_top_field
   logic [3:0]        first_take;
   logic [3:0]        last_take;
   logic [3:0]        collected_all;
-  logic [3:0]        write_pending;
+  logic [3:0]        write_request;
   logic [3:0]        written_all;
   logic [3:0][7:0]   words_written;
   logic [3:0]        neighbour_request;
@@ -102,7 +103,7 @@ module pme_top_field
     .first_take        (first_take[0]),
     .last_take         (last_take[0]),
     .collected_all     (collected_all[0]),
-    .write_pending     (write_pending[0]),
+    .write_request     (write_request[0]),
     .written_all       (written_all[0]),
     .words_written     (words_written[0]),
     .neighbour_request (neighbour_request[0]),
@@ -136,7 +137,7 @@ module pme_top_field
     .first_take        (first_take[1]),
     .last_take         (last_take[1]),
     .collected_all     (collected_all[1]),
-    .write_pending     (write_pending[1]),
+    .write_request     (write_request[1]),
     .written_all       (written_all[1]),
     .words_written     (words_written[1]),
     .neighbour_request (neighbour_request[1]),
@@ -170,7 +171,7 @@ module pme_top_field
     .first_take        (first_take[2]),
     .last_take         (last_take[2]),
     .collected_all     (collected_all[2]),
-    .write_pending     (write_pending[2]),
+    .write_request     (write_request[2]),
     .written_all       (written_all[2]),
     .words_written     (words_written[2]),
     .neighbour_request (neighbour_request[2]),
@@ -204,7 +205,7 @@ module pme_top_field
     .first_take        (first_take[3]),
     .last_take         (last_take[3]),
     .collected_all     (collected_all[3]),
-    .write_pending     (write_pending[3]),
+    .write_request     (write_request[3]),
     .written_all       (written_all[3]),
     .words_written     (words_written[3]),
     .neighbour_request (neighbour_request[3]),
@@ -269,13 +270,25 @@ module pme_top_field
     end
   end
 
-  // Lane 0's neighbours, from the SRAM that lane 3 writes
+  // Lane 0's neighbours, from the SRAM that lane 3 writes. The source takes
+  // its own copy of the direction at the pass start, because it selects all
+  // 256 bits of the read data. No neighbour read is in flight then.
+  logic        source_reverse;
   logic [1:0]  source;
   logic        neighbour_read;
   logic [7:0]  neighbour_index;
   logic [15:0] neighbour_head;
 
-  assign source = partner(2'd3, reverse);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      source_reverse <= 1'b0;
+    end
+    else if (pass_start) begin
+      source_reverse <= reverse;
+    end
+  end
+
+  assign source = partner(2'd3, source_reverse);
   assign neighbour_request = neighbour_read ? 4'd1 << source : 4'd0;
 
   pme_top_field_neighbour u_neighbour (
@@ -324,7 +337,7 @@ module pme_top_field
   logic written;
   logic written_q;
 
-  assign writeback_pending = write_pending != 4'd0;
+  assign writeback_pending = write_request != 4'd0;
   assign winners_all = collected_all == 4'hf;
   assign written = written_all == 4'hf;
   assign writes_landed = written && ram_write == 4'd0;

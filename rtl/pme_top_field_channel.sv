@@ -3,7 +3,7 @@
 // slot through a head register; in the first pass they are zero and are not
 // read. Its winners are collected sixteen at a time and written back. The SRAM
 // also serves lane 0's neighbour reads and the readout, and a write always
-// goes first, so a full word is written within a cycle of its last winner.
+// goes first, so a full word is written in the cycle that takes its last winner.
 module pme_top_field_channel
   import pme_pkg::*;
 (
@@ -25,7 +25,7 @@ module pme_top_field_channel
   output logic         first_take,
   output logic         last_take,
   output logic         collected_all,
-  output logic         write_pending,
+  output logic         write_request,
   output logic         written_all,
   output logic [7:0]   words_written,
 
@@ -69,10 +69,10 @@ module pme_top_field_channel
   logic [7:0] current_address;
   logic [7:0] write_address;
 
-  assign grant_write = write_pending;
-  assign neighbour_grant = !write_pending && neighbour_request;
-  assign grant_current = !write_pending && !neighbour_request && current_request;
-  assign readout_grant = !write_pending && !neighbour_request && !current_request && readout_request;
+  assign grant_write = write_request;
+  assign neighbour_grant = !write_request && neighbour_request;
+  assign grant_current = !write_request && !neighbour_request && current_request;
+  assign readout_grant = !write_request && !neighbour_request && !current_request && readout_request;
 
   assign current_address = reverse ? LAST_ADDRESS - read_count : read_count;
   assign write_address = reverse ? LAST_ADDRESS - words_written : words_written;
@@ -136,7 +136,6 @@ module pme_top_field_channel
   logic [15:0] head_offset;
 
   assign current_request = !zero && !word_valid && !read_busy && read_count != PASS_WORDS;
-  assign entry = reverse ? ~entry_count : entry_count;
   assign refill = word_valid && (!head_valid || consume);
 
   always_ff @(posedge clk) begin
@@ -190,6 +189,17 @@ module pme_top_field_channel
     end
   end
 
+  // The entry register steps in the pass direction (entry 15 - i in a reverse
+  // pass), so the 16-way head select needs no direction logic
+  always_ff @(posedge clk) begin
+    if (data_tag == CURRENT) begin
+      entry <= reverse ? 4'd15 : 4'd0;
+    end
+    else if (refill) begin
+      entry <= reverse ? entry - 4'd1 : entry + 4'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (refill) begin
       head_offset <= word[16 * entry +: 16];
@@ -215,12 +225,17 @@ module pme_top_field_channel
     end
   end
 
+  // Winners come through the lane boundary registers a cycle late, so the
+  // write of a full word is requested in the cycle that takes its last
+  // winner, not a cycle after. The write then still reaches the SRAM two
+  // cycles after the lane drives that winner.
+  assign write_request = take && collect_count == 4'd15;
+
   always_ff @(posedge clk) begin
     if (rst || pass_start) begin
       collect_count <= 4'd0;
       words_collected <= 8'd0;
       taken <= 1'b0;
-      write_pending <= 1'b0;
       words_written <= 8'd0;
     end
     else begin
@@ -230,12 +245,6 @@ module pme_top_field_channel
         if (collect_count == 4'd15) begin
           words_collected <= words_collected + 8'd1;
         end
-      end
-      if (take && collect_count == 4'd15) begin
-        write_pending <= 1'b1;
-      end
-      else if (grant_write) begin
-        write_pending <= 1'b0;
       end
       if (grant_write) begin
         words_written <= words_written + 8'd1;
@@ -248,11 +257,11 @@ module pme_top_field_channel
   assign collected_all = words_collected == PASS_WORDS;
   assign written_all = words_written == PASS_WORDS;
 
-  // A winner never lands on a word that waits for its write, and the sequencer
+  // A winner never lands on a word while the SRAM writes it, and the sequencer
   // stalls before a lane takes an offset that is not there
   always @(posedge clk) begin
     if (!rst) begin
-      assert (!(take && write_pending));
+      assert (!(take && ram_write));
       assert (!consume || head_ready);
     end
   end

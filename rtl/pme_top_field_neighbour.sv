@@ -46,7 +46,6 @@ module pme_top_field_neighbour
   logic       refill;
   logic       head_valid;
 
-  assign entry = reverse ? ~entry_count : entry_count;
   assign refill = word_valid && (!head_valid || consume);
 
   always_ff @(posedge clk) begin
@@ -106,6 +105,16 @@ module pme_top_field_neighbour
   always_ff @(posedge clk) begin
     if (data_valid) begin
       word <= read_data;
+    end
+  end
+
+  // The entry register steps in the pass direction, as in the channels
+  always_ff @(posedge clk) begin
+    if (zero_load || data_valid) begin
+      entry <= reverse ? 4'd15 : 4'd0;
+    end
+    else if (refill) begin
+      entry <= reverse ? entry - 4'd1 : entry + 4'd1;
     end
   end
 

@@ -37,7 +37,7 @@ module pme_top_field_readout
   logic [3:0]   word_index;
   logic [1:0]   beat;
   logic [1:0]   field;
-  logic [255:0] field_word;
+  logic [15:0]  select;
   logic         push;
   logic         word_last;
 
@@ -47,8 +47,6 @@ module pme_top_field_readout
   assign request = (state == READ) ? 4'd1 << field : 4'd0;
 
   assign beat_valid = state == SEND;
-  assign field_word = word[field];
-  assign beat_data = field_word[64 * beat +: 64];
   assign word_last = row == LAST_ROW && word_index == LAST_WORD;
   assign beat_last = word_last && beat == 2'd3;
   assign push = beat_valid && beat_ready;
@@ -91,17 +89,31 @@ module pme_top_field_readout
       row <= 6'd0;
       word_index <= 4'd0;
       beat <= 2'd0;
+      select <= 16'd1;
     end
     else if (push) begin
       beat <= beat + 2'd1;
+      select <= 16'd1 << {field, beat + 2'd1};
       if (beat == 2'd3) begin
         if (word_index == LAST_WORD) begin
           word_index <= 4'd0;
           row <= row + 6'd1;
+          select <= 16'd1 << {field + 2'd1, 2'd0};
         end
         else begin
           word_index <= word_index + 4'd1;
         end
+      end
+    end
+  end
+
+  // Beat data. The select is one-hot on {row mod 4, beat} and registered with
+  // the counters, so no select decode sits ahead of the 1024-to-64 AND-OR.
+  always_comb begin
+    beat_data = 64'd0;
+    for (int f = 0; f < LANES; f++) begin
+      for (int b = 0; b < 4; b++) begin
+        beat_data = beat_data | ({64{select[4 * f + b]}} & word[f][64 * b +: 64]);
       end
     end
   end

@@ -59,6 +59,7 @@ module pme_top_registers (
   logic       in_map;
   logic [2:0] index;
   logic       write_access;
+  logic       start_request;
   logic       start_now;
 
   assign in_map = request_address[15:5] == 11'd0;
@@ -66,12 +67,14 @@ module pme_top_registers (
   assign write_access = access && request_write && in_map;
 
   // A START in the cycle of the last output beat starts the next tile
-  assign start_now = write_access && index == INDEX_CONTROL && request_data[0] && (!busy || last_take);
+  assign start_request = write_access && index == INDEX_CONTROL && request_data[0];
+  assign start_now = start_request && (!busy || last_take);
 
-  // Status
+  // Status. The next BUSY is worked out with and without a last beat, so
+  // out_ready only selects between the two.
   logic frame_error_q;
 
-  assign busy_next = !rst && (start_now || (busy && !last_take));
+  assign busy_next = !rst && (last_take ? start_request : busy || start_request);
 
   always_ff @(posedge clk) begin
     busy <= busy_next;
@@ -86,8 +89,11 @@ module pme_top_registers (
     end
   end
 
+  // FRAME_ERROR and the counters clear with the registered start, which
+  // keeps out_ready off their reset fanout. No stream beat or counter event
+  // comes in the cycle between.
   always_ff @(posedge clk) begin
-    if (rst || start_now) begin
+    if (rst || tile_start) begin
       frame_error_q <= 1'b0;
     end
     else if (frame_error) begin
@@ -111,7 +117,10 @@ module pme_top_registers (
     end
   end
 
-  // Counter events, registered once so that lane outputs see a short path
+  // Counter events, registered once to keep the counters' adders off the
+  // field's paths. The lane events reach the counters two cycles after the
+  // lanes drive them, at the lane boundary register and here, so the steady
+  // window spans the same cycles and decisions as the lanes'.
   logic       issue_q;
   logic       last_write_q;
   logic [3:0] take_q;
@@ -152,7 +161,7 @@ module pme_top_registers (
   assign take_count = 3'(take_q[0]) + 3'(take_q[1]) + 3'(take_q[2]) + 3'(take_q[3]);
 
   always_ff @(posedge clk) begin
-    if (rst || start_now) begin
+    if (rst || tile_start) begin
       steady_active_q <= 1'b0;
       pass_active_q <= 1'b0;
       steady_cycles_q <= 32'd0;

@@ -148,7 +148,10 @@ module pme_top_sequencer
     next_rows_needed = first_needed({1'b0, flag_band[3:0], flag_slot[2:1]}, ctl_reverse) + 7'(PATCH_H);
   end
 
-  // Enable
+  // Enable. The lanes' busy and winner flags come through the boundary
+  // registers a cycle late. In the drain the last of them falls in our phase
+  // 3, so the late copies are clear by phase 4, ahead of the phase 0 check
+  // that ends the pass.
   logic running;
   logic lanes_empty;
   logic stall;

@@ -41,7 +41,9 @@ module pme_top_stream_in
   localparam logic [3:0] LAST_REFERENCE_BEAT = 4'(REFERENCE_BEATS - 1);
   localparam logic [3:0] LAST_SLOT = 4'(REFERENCE_SLOTS - 1);
 
-  // Two-entry queue, written straight from the port
+  // Two-entry queue, written straight from the port. The entry at the write
+  // pointer is free whenever in_ready is high, so it takes the port's data in
+  // every such cycle, and in_valid only moves the pointer.
   logic         ready_q;
   logic         push;
   logic         pop;
@@ -57,7 +59,7 @@ module pme_top_stream_in
   assign head_valid = count != 2'd0;
 
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (ready_q) begin
       queue_data[write_pointer] <= in_data;
       queue_last[write_pointer] <= in_last;
     end
@@ -81,26 +83,36 @@ module pme_top_stream_in
   end
 
   // Ready: room for a beat in the next cycle, and beats still owed in this
-  // segment of the stream. The port's valid enters only at the last gate.
+  // segment of the stream. A beat leaves the count a cycle after it is taken,
+  // and ready is worked out both with and without a beat in this cycle, so the
+  // port's valid only selects at the register.
   logic [10:0] remaining;
-  logic        owed;
-  logic        room;
+  logic        taken;
+  logic        segment_start;
+  logic [10:0] owed;
+  logic        ready_kept;
+  logic        ready_taken;
 
-  assign owed = remaining > 11'd1 || (remaining == 11'd1 && !push) || (pass_start && !first_pass);
-  assign room = count == 2'd0 || (count == 2'd1 && (pop || !push)) || (count == 2'd2 && pop);
+  assign segment_start = pass_start && !first_pass;
+  assign owed = remaining - 11'(taken);
+  assign ready_kept = (owed != 11'd0 || segment_start) && (count == 2'd0 || count == 2'd1 || (count == 2'd2 && pop));
+  assign ready_taken = (owed > 11'd1 || segment_start) && (count == 2'd0 || ((count == 2'd1 || count == 2'd2) && pop));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       remaining <= 11'd0;
+      taken <= 1'b0;
       ready_q <= 1'b0;
     end
     else if (tile_start) begin
       remaining <= 11'(TILE_BEATS);
+      taken <= 1'b0;
       ready_q <= 1'b0;
     end
     else begin
-      remaining <= remaining - 11'(push) + ((pass_start && !first_pass) ? 11'(PASS_BEATS) : 11'd0);
-      ready_q <= owed && room;
+      remaining <= owed + (segment_start ? 11'(PASS_BEATS) : 11'd0);
+      taken <= push;
+      ready_q <= push ? ready_taken : ready_kept;
     end
   end
 

@@ -12,7 +12,7 @@ module pme_tb;
   localparam int MAX_BEATS = WINDOW_BEATS + MAX_PASSES * PASS_BEATS;
   localparam int OUT_BEATS = 64 * 48;
   localparam int TILE_PIXELS = 192 * 64;
-  localparam int PATCH_WIDTH = 6;
+  localparam int PATCH_WIDTH = 8;
 
   // Counter bounds for one pass, from the slot schedule without stalls. All lanes advance
   // together, so the decisions between lane 3's first and lane 0's last are a fixed number.
@@ -169,6 +169,7 @@ module pme_tb;
   real tile_end_ns = 0.0;
   int output_stall_left = 0;
   bit output_stall_done = 1'b0;
+  bit last_beat_release = 1'b0;
   logic [31:0] next_passes_register = '0;
   logic [31:0] next_key = '0;
   bit next_written = 1'b0;
@@ -183,6 +184,12 @@ module pme_tb;
   logic reg_last_req = 1'b0;
   logic reg_last_we = 1'b0;
   logic [31:0] reg_last_rdata = '0;
+
+  // Outcomes of the core reset trials
+  int trials_waiting = 0;
+  int trials_acknowledged = 0;
+  int trials_either = 0;
+  int trials_performed_after = 0;
 
   // Counters read after a tile
   logic [31:0] steady_cycles = '0;
@@ -765,6 +772,8 @@ module pme_tb;
         end
         if (outputs_taken >= 1500 && outputs_taken < 1600)
           return cycle[0];
+        if (outputs_taken == OUT_BEATS - 1)
+          return last_beat_release;
         return 1'b1;
       end
       default:
@@ -799,6 +808,7 @@ module pme_tb;
     output_hold = 1'b0;
     output_stall_done = 1'b0;
     output_stall_left = 0;
+    last_beat_release = 1'b0;
   endtask
 
   task automatic program_case();
@@ -858,14 +868,22 @@ module pme_tb;
     end
   endtask
 
+  // STATUS now and then, and a START while the output driver holds back the last beat, which the
+  // engine must ignore because BUSY is still set
   task automatic status_traffic();
     logic [31:0] data;
-    while (tile_running) begin
+    while (tile_running && outputs_taken < OUT_BEATS - 1) begin
       repeat (400) @(posedge clk_reg);
       reg_read(ADDRESS_STATUS, data);
       if (tile_running_at_ack && data !== STATUS_BUSY)
         fail($sformatf("%s: STATUS 0x%08h during the tile", case_name, data));
     end
+    if (tile_running) begin
+      wait (out_valid === 1'b1);
+      reg_write(ADDRESS_CONTROL, 32'h1);
+      expect_register(ADDRESS_STATUS, STATUS_BUSY, {case_name, ": STATUS with the last beat held"});
+    end
+    last_beat_release = 1'b1;
   endtask
 
   task automatic tile_traffic();
@@ -1043,6 +1061,12 @@ module pme_tb;
       fail("transfer dropped by a core reset");
     waits = reset_ns < request_raised_ns || (req_at_reset && !ack_at_reset && reset_ns - request_raised_ns < period_ns);
     cleared = reset_ns > request_raised_ns && (ack_at_reset || !req_at_reset);
+    if (waits)
+      trials_waiting++;
+    else if (cleared)
+      trials_acknowledged++;
+    else
+      trials_either++;
     if (waits && ack_rise_ns < release_ns)
       fail($sformatf("reg_ack rose at %0.3f ns, during the core reset (trial %0d)", ack_rise_ns, k));
     reg_read(ADDRESS_KEY, key);
@@ -1054,6 +1078,8 @@ module pme_tb;
         fail($sformatf("KEY 0x%08h: an acknowledged write was not cleared by the core reset (trial %0d)", key, k));
       if (!waits && !cleared && key !== new_key && key !== 32'h0)
         fail($sformatf("KEY 0x%08h after a core reset in a write (trial %0d)", key, k));
+      if (!waits && !cleared && key === new_key)
+        trials_performed_after++;
     end
     else begin
       if (key !== 32'h0)
@@ -1065,6 +1091,8 @@ module pme_tb;
         fail($sformatf("read 0x%08h: an acknowledged read lost its data in the core reset (trial %0d)", data, k));
       if (!waits && !cleared && data !== old_key && data !== 32'h0)
         fail($sformatf("read 0x%08h after a core reset in a read (trial %0d)", data, k));
+      if (!waits && !cleared && data === 32'h0)
+        trials_performed_after++;
     end
   endtask
 
@@ -1279,13 +1307,18 @@ module pme_tb;
       end
       core_reset_trial(write[0], -1, 0.0, 40);
     end
+    $display("core reset trials: %0d waiting, %0d acknowledged, %0d in the synchronizer window (%0d of them performed after the reset)",
+             trials_waiting, trials_acknowledged, trials_either, trials_performed_after);
 
     plain_tile("short");
   endtask
 
   task automatic test_random();
-    watchdog(250.0);
+    watchdog(400.0);
     prepare_tile("random", SEND_NORMAL, INPUT_RANDOM, OUTPUT_RANDOM, TRAFFIC_RANDOM, 1'b1);
+    program_case();
+    run_tile(1'b0, 1'b1, 1'b0);
+    prepare_tile("workload", SEND_NORMAL, INPUT_RANDOM, OUTPUT_RANDOM, TRAFFIC_RANDOM, 1'b1);
     program_case();
     run_tile(1'b0, 1'b1, 1'b0);
   endtask

@@ -1,0 +1,42 @@
+# Top level settings
+
+set top_module pme_top
+set clock_period 1176
+set rtl_files [lsort [glob -nocomplain $root_dir/rtl/*.sv]]
+set blackboxes {pme_lane}
+
+# The lanes as hard blocks, from the placed lane's views
+set lane_dir [file join [file dirname $build_dir] pme_lane]
+set block_lefs [list $lane_dir/pme_lane.lef]
+proc block_libs {corner} {
+  global lane_dir
+  return [list $lane_dir/pme_lane_$corner.lib]
+}
+
+# The lanes tie their scan outputs low until their chains are stitched, so the lane
+# view has no arc to them
+set unconstrained_waived [list {scan_out\[[4-9]\]} {scan_out\[1[0-5]\]}]
+
+# Floorplan
+set strip_height 100.0
+set lane_channel 6.0
+set core_margin 1.08
+set macro_halo 2.0
+set field_channel 14.0
+set west_pins {clk rst_n clk_reg rst_reg_n reg_* in_* scan_*}
+set east_pins {out_*}
+
+# Power: each rail's bumps on a square grid
+set bump_pitch 50.0
+set bump_size 16.0
+
+# Routing
+set min_layer M2
+set max_layer M7
+set max_fanout 32
+set min_clock_layer M4
+set pin_layers_vertical {M5 M7}
+set pin_layers_horizontal {M4 M6}
+
+# Placement
+set place_density 0.65

@@ -1,0 +1,58 @@
+Runs
+====
+
+Each row is one run of our own flow (``make lane``, ``make route-trial``,
+``make top``) at the slow corner with 4 threads. Slack is in ps with ideal
+clocks, 5% OCV (10% on the SRAMs), 35 ps setup uncertainty and estimated
+parasitics. The flow SDC leaves ``scan_en`` free, so the first WNS and TNS
+include paths from it and the figure in brackets leaves them out. Area is
+standard-cell area without taps, in um². Runs that decided something have a
+record of their own.
+
+========================  ===========  ===============  =================  ====  ========  ====  ======  ========================
+run                       stage        WNS              TNS                hold  overflow  area  cells   record
+========================  ===========  ===============  =================  ====  ========  ====  ======  ========================
+lane, stand-in SDC        route trial  -175.6           -824.3             12.9  3948      1709  13,002  `lane_reference_sram`_
+lane, stand-in SDC        route trial  53.3             0.0                12.9  0         1709  13,002  `lane_reference_sram`_
+lane, open SI pins        global       stopped                                                           `lane_open_scan_inputs`_
+top, lane pins off track  floorplan    stopped                                                           `lane_mirrored_pins`_
+lane                      global       -193.6 (65.4)    -13,910 (0.0)      12.1            1784  13,588
+lane                      detailed     -3.8 (62.6)      -78.5 (0.0)        12.4            1785  13,588
+lane                      route trial  -151.1 (-151.1)  -26,242 (-18,304)  12.8  0         1785  13,588  `lane_route_trial`_
+top                       global       -931.8 (172.7)   -1,196,872 (0.0)   12.1            2307  13,836
+top                       detailed     -208.2 (196.2)   -711.6 (0.0)       12.7            2317  13,925  `top_scan_enable`_
+lane, PATCH_W 8           global       81.6             0.0                12.1            2032  15,554  `patch_width`_
+lane, PATCH_W 8           detailed     78.3             0.0                12.3            2032  15,554  `patch_width`_
+lane, PATCH_W 8           route trial  -96.1            -3,886             12.9  0         2032  15,554  `patch_width`_
+top, PATCH_W 8            global       100.1            0.0                12.1            2307  13,842  `patch_width`_
+top, PATCH_W 8            detailed     100.5            0.0                12.6            2307  13,842  `patch_width`_
+========================  ===========  ===============  =================  ====  ========  ====  ======  ========================
+
+The two stand-in rows ran on an earlier lane netlist with a clock and port
+delays of our own, before the lane constraints existed. The check of the
+floorplan targets is recorded in `check_floorplan_failure`_.
+
+Cells at first synthesis
+------------------------
+
+=====  ======  =====  ======  =====  =====  ============
+level  cells   LVT    RVT     SLVT   flops  clock gates
+=====  ======  =====  ======  =====  =====  ============
+lane   15,259  13.9%  74.1%   12.0%  1,896  15
+top    13,593  29.5%  64.1%   6.3%   3,828  104
+=====  ======  =====  ======  =====  =====  ============
+
+The first synthesis of the RTL gave 13,007 cells for the lane and 14,396 for
+the top, at ``PATCH_W`` 6; the table holds the current RTL, at ``PATCH_W`` 8.
+Synthesis maps at SS with no adder map, Yosys's own ABC pass off and LVT, RVT
+and SLVT together; it stops if SLVT exceeds a quarter of the cells. The lane is
+at 73% of the 21,000 cells planned for it, so its floorplan is set by its
+macros rather than by the 53% utilization (see `lane_reference_sram`_).
+
+.. _lane_reference_sram: lane_reference_sram.rst
+.. _lane_open_scan_inputs: lane_open_scan_inputs.rst
+.. _lane_mirrored_pins: lane_mirrored_pins.rst
+.. _lane_route_trial: lane_route_trial.rst
+.. _top_scan_enable: top_scan_enable.rst
+.. _check_floorplan_failure: check_floorplan_failure.rst
+.. _patch_width: patch_width.rst

@@ -96,8 +96,11 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 The test command is `make ci` (what `.ci/run` calls). It runs the model's
 self-test, `signoff run --only lock,design,bench,mutants` at both levels, the
-lane flow through global placement with its failure checks, the floorplan
-and scan check, and `signoff run --early` at both levels.
+lane flow through detailed placement (each stage stops on an unmatched
+constraint, an unconstrained endpoint, an illegal macro or an open supply), the
+floorplan and scan check on the placed lane, and `signoff run --early` on the
+placed lane and the synthesized top. It takes about 11 minutes on this
+machine.
 
 Other targets: `make lane` and `make top` (through detailed placement),
 `make route-trial`, `make abstract`, `make check`, `make images`.

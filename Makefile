@@ -20,14 +20,14 @@ CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 # A stage's log goes to its level's logs folder; a failing stage shows its tail
 define openroad
 	@mkdir -p $(BUILD)/$(1)/logs
-	@start=$$SECONDS; DESIGN=$(1) openroad -threads $(THREADS) -no_init -exit flow/$(2).tcl \
+	@start=$$SECONDS; DESIGN=$(1) BUILD_DIR=$(abspath $(BUILD))/$(1) openroad -threads $(THREADS) -no_init -exit flow/$(2).tcl \
 	  > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }; \
 	  echo "openroad $(2) ($(1)): $$((SECONDS - start)) s"
 endef
 
 define yosys
 	@mkdir -p $(BUILD)/$(1)/logs
-	@start=$$SECONDS; DESIGN=$(1) yosys -c flow/synth.tcl > $(BUILD)/$(1)/logs/synth.log 2>&1 \
+	@start=$$SECONDS; DESIGN=$(1) BUILD_DIR=$(abspath $(BUILD))/$(1) yosys -c flow/synth.tcl > $(BUILD)/$(1)/logs/synth.log 2>&1 \
 	  || { tail -30 $(BUILD)/$(1)/logs/synth.log; exit 1; }; \
 	  echo "yosys synth ($(1)): $$((SECONDS - start)) s"
 endef
@@ -57,16 +57,28 @@ $(LANE)/4_pdn.odb: $(LANE)/3_scan.odb flow/pdn_lane.tcl
 $(LANE)/5_gplace.odb: $(LANE)/4_pdn.odb flow/global_place.tcl $(CONSTRAINTS)
 	$(call openroad,pme_lane,global_place)
 
-$(LANE)/6_dplace.odb: $(LANE)/5_gplace.odb flow/detail_place.tcl
+$(LANE)/5_stitch.odb $(LANE)/5_stitch.v &: $(LANE)/5_gplace.odb flow/scan_stitch.tcl
+	$(call openroad,pme_lane,scan_stitch)
+
+$(LANE)/6_dplace.odb: $(LANE)/5_stitch.odb flow/detail_place.tcl
 	$(call openroad,pme_lane,detail_place)
 
 $(LANE)/7_groute.odb: $(LANE)/6_dplace.odb flow/route_trial.tcl
 	$(call openroad,pme_lane,route_trial)
 
+$(LANE)/7_cts.odb: $(LANE)/6_dplace.odb flow/cts_lane.tcl
+	$(call openroad,pme_lane,cts_lane)
+
+$(LANE)/8_groute.odb: $(LANE)/7_cts.odb flow/global_route.tcl
+	$(call openroad,pme_lane,global_route)
+
+$(LANE)/final.odb: $(LANE)/8_groute.odb flow/detail_route.tcl
+	$(call openroad,pme_lane,detail_route)
+
 # Views of the placed lane, one corner a session; the slow one writes the LEF too
 define abstract
 	@mkdir -p $(LANE)/logs
-	@start=$$SECONDS; DESIGN=pme_lane CORNER=$(1) openroad -threads $(THREADS) -no_init -exit flow/abstract.tcl \
+	@start=$$SECONDS; DESIGN=pme_lane BUILD_DIR=$(abspath $(LANE)) CORNER=$(1) openroad -threads $(THREADS) -no_init -exit flow/abstract.tcl \
 	  > $(LANE)/logs/abstract_$(1).log 2>&1 || { tail -30 $(LANE)/logs/abstract_$(1).log; exit 1; }; \
 	  echo "openroad abstract ($(1)): $$((SECONDS - start)) s"
 endef
@@ -80,13 +92,58 @@ $(LANE)/pme_lane_TT.lib: $(LANE)/6_dplace.odb flow/abstract.tcl $(CONSTRAINTS)
 $(LANE)/pme_lane_FF.lib: $(LANE)/6_dplace.odb flow/abstract.tcl $(CONSTRAINTS)
 	$(call abstract,FF)
 
+# GDS: the routed DEF merged with the cells' layouts by the platform's KLayout script.
+# The fakeram macros ship no layout, so their cells stay empty.
+PLATFORM_DIR := /opt/orfs/flow/platforms/asap7
+FLOW_HOME ?= /opt/orfs/flow
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach ram,fakeram_256x64 fakeram7_64x256 fakeram7_256x256,$(PLATFORM_DIR)/lef/$(ram).lef)
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+define gds
+	@start=$$SECONDS; \
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD)/$(1)/klayout.lyt --lef-files $(CELL_LEFS) $(2) --reference-dir $(abspath $(BUILD)/$(1)) \
+	  > $(BUILD)/$(1)/logs/gds.log 2>&1 && \
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/final.def \
+	  -rd in_files="$(CELL_GDS) $(3)" -rd seal_file="" -rd out_file=$(BUILD)/$(1)/final.gds \
+	  -rd tech_file=$(BUILD)/$(1)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
+	  >> $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -30 $(BUILD)/$(1)/logs/gds.log; rm -f $(BUILD)/$(1)/final.gds; exit 1; }; \
+	echo "klayout gds ($(1)): $$((SECONDS - start)) s"
+endef
+
+$(LANE)/final.gds: $(LANE)/final.odb
+	$(call gds,pme_lane,,)
+
+# Hand-off views of the routed lane, one corner a session; the slow one writes the LEF too
+define views
+	@mkdir -p $(LANE)/views
+	@start=$$SECONDS; DESIGN=pme_lane BUILD_DIR=$(abspath $(LANE)) CORNER=$(1) openroad -threads $(THREADS) -no_init -exit flow/views.tcl \
+	  > $(LANE)/logs/views_$(1).log 2>&1 || { tail -30 $(LANE)/logs/views_$(1).log; exit 1; }; \
+	  echo "openroad views ($(1)): $$((SECONDS - start)) s"
+endef
+
+lane-views: $(LANE)/views/pme_lane_SS.lib $(LANE)/views/pme_lane_TT.lib $(LANE)/views/pme_lane_FF.lib
+
+$(LANE)/reports/clock_latency.txt: $(LANE)/views/pme_lane_SS.lib $(LANE)/views/pme_lane_TT.lib $(LANE)/views/pme_lane_FF.lib
+	cat $(foreach corner,SS TT FF,$(LANE)/views/clock_latency_$(corner).txt) > $@
+
+$(LANE)/views/pme_lane.lef $(LANE)/views/pme_lane_SS.lib &: $(LANE)/final.odb flow/views.tcl $(CONSTRAINTS)
+	$(call views,SS)
+
+$(LANE)/views/pme_lane_TT.lib: $(LANE)/final.odb flow/views.tcl $(CONSTRAINTS)
+	$(call views,TT)
+
+$(LANE)/views/pme_lane_FF.lib: $(LANE)/final.odb flow/views.tcl $(CONSTRAINTS)
+	$(call views,FF)
+
 # Top, on the lane's views
 top: $(TOP)/6_dplace.odb
 
 $(TOP)/1_synth.v: flow/synth.tcl flow/abc_speed.script $(COMMON) $(TOP_SETTINGS) $(TOP_RTL)
 	$(call yosys,pme_top)
 
-$(TOP)/2_floorplan.odb: $(TOP)/1_synth.v flow/floorplan_top.tcl $(OPENROAD_COMMON) $(TOP_SETTINGS) $(LANE)/pme_lane.lef $(LANE)/pme_lane_SS.lib
+$(TOP)/2_floorplan.odb: $(TOP)/1_synth.v flow/floorplan_top.tcl $(OPENROAD_COMMON) $(TOP_SETTINGS) $(LANE)/views/pme_lane.lef $(LANE)/views/pme_lane_SS.lib
 	$(call openroad,pme_top,floorplan_top)
 
 $(TOP)/3_scan.odb: $(TOP)/2_floorplan.odb flow/scan_swap.tcl
@@ -98,8 +155,49 @@ $(TOP)/4_pdn.odb: $(TOP)/3_scan.odb flow/pdn_top.tcl
 $(TOP)/5_gplace.odb: $(TOP)/4_pdn.odb flow/global_place.tcl $(CONSTRAINTS)
 	$(call openroad,pme_top,global_place)
 
-$(TOP)/6_dplace.odb: $(TOP)/5_gplace.odb flow/detail_place.tcl
+$(TOP)/5_stitch.odb $(TOP)/5_stitch.v &: $(TOP)/5_gplace.odb flow/scan_stitch.tcl
+	$(call openroad,pme_top,scan_stitch)
+
+$(TOP)/6_dplace.odb: $(TOP)/5_stitch.odb flow/detail_place.tcl
 	$(call openroad,pme_top,detail_place)
+
+$(TOP)/7_cts.odb: $(TOP)/6_dplace.odb flow/cts_top.tcl flow/clock_report.tcl $(CONSTRAINTS) $(LANE)/reports/clock_latency.txt
+	$(call openroad,pme_top,cts_top)
+
+# Clock tree figures at the other corners, one session a corner
+define clock_report
+	@mkdir -p $(TOP)/logs
+	@start=$$SECONDS; DESIGN=pme_top BUILD_DIR=$(abspath $(TOP)) CORNER=$(1) openroad -threads $(THREADS) -no_init -exit flow/clock_report.tcl \
+	  > $(TOP)/logs/clock_report_$(1).log 2>&1 || { tail -30 $(TOP)/logs/clock_report_$(1).log; exit 1; }; \
+	  echo "openroad clock_report ($(1)): $$((SECONDS - start)) s"
+endef
+
+$(TOP)/reports/clock_tree_%.txt: $(TOP)/7_cts.odb flow/clock_report.tcl $(LANE)/views/pme_lane_%.lib
+	$(call clock_report,$*)
+
+$(TOP)/8_groute.odb: $(TOP)/7_cts.odb flow/global_route.tcl
+	$(call openroad,pme_top,global_route)
+
+$(TOP)/final.odb: $(TOP)/8_groute.odb flow/detail_route.tcl
+	$(call openroad,pme_top,detail_route)
+
+$(TOP)/final.gds: $(TOP)/final.odb $(LANE)/final.gds $(LANE)/views/pme_lane.lef
+	$(call gds,pme_top,$(abspath $(LANE)/views/pme_lane.lef),$(abspath $(LANE)/final.gds))
+
+# Coverage alone, and the four-state run of the RTL in Icarus
+.PHONY: coverage four-state
+coverage:
+	signoff run signoff/pme_lane.toml --only coverage -j 3 --out $(BUILD)/verif/pme_lane.coverage
+	signoff run signoff/pme_top.toml --only coverage -j 3 --out $(BUILD)/verif/pme_top.coverage
+
+four-state:
+	python3 scripts/four_state.py --work $(BUILD)/four_state
+
+# Scan shift through every chain of both levels
+.PHONY: scan-sim
+scan-sim: $(LANE)/5_stitch.v $(TOP)/5_stitch.v scripts/scan_shift.py tb/scan/scan_shift_tb.sv
+	python3 scripts/scan_shift.py --design pme_lane
+	python3 scripts/scan_shift.py --design pme_top
 
 # Floorplan and scan targets on the placed databases
 check: check-lane check-top
@@ -118,13 +216,18 @@ ci-flow: $(LANE)/5_gplace.odb
 # checks, and the early sign-off of every level. The function checks and the flow
 # run side by side, three cores each.
 CI := $(BUILD)/ci
-SIGNOFF_FUNCTION := lock,design,bench,mutants
+SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-model ci-function-lane ci-function-top ci-place ci-early-lane ci-early-top
+.PHONY: ci ci-model ci-function-lane ci-function-top ci-place ci-early-lane ci-early-top ci-own
 ci:
 	$(MAKE) --no-print-directory ci-model
 	$(MAKE) --no-print-directory -j3 ci-function-lane ci-function-top ci-place THREADS=4
-	$(MAKE) --no-print-directory -j2 ci-early-lane ci-early-top THREADS=4
+	$(MAKE) --no-print-directory -j3 ci-early-lane ci-early-top ci-own THREADS=4
+
+# Own checks that need no layout: the four-state run, and the lane's scan shift
+ci-own: $(LANE)/5_stitch.v
+	python3 scripts/four_state.py --work $(CI)/four_state
+	python3 scripts/scan_shift.py --design pme_lane
 
 ci-model:
 	python3 model/test_model.py
@@ -144,10 +247,35 @@ ci-early-lane: $(LANE)/5_gplace.odb
 ci-early-top: $(TOP)/1_synth.v
 	signoff run signoff/pme_top.toml --early $(TOP)/1_synth.v -j 2 --out $(CI)/pme_top.early
 
+# Full sign-off: both levels to GDS, the lane first, then signoff and our own checks.
+# Failures are reported at the end, so one miss does not hide the others.
+SIGNOFF_OUT := $(BUILD)/signoff
+OWN_CHECKS := scan-sim four-state
+
+.PHONY: signoff signoff-lane signoff-top own-checks
+signoff: $(LANE)/final.gds lane-views $(TOP)/final.gds
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-lane || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+signoff-lane: $(LANE)/final.gds
+	signoff run signoff/pme_lane.toml -j 6 --out $(SIGNOFF_OUT)/pme_lane
+
+signoff-top: $(TOP)/final.gds lane-views
+	signoff run signoff/pme_top.toml -j 6 --out $(SIGNOFF_OUT)/pme_top
+
+own-checks: $(OWN_CHECKS)
+
 # Layout pictures
-images: doc/images/pme_lane_placed.png doc/images/pme_top_placed.png
+images: doc/images/pme_lane_placed.png doc/images/pme_top_placed.png doc/images/pme_lane_routed.png doc/images/pme_top_routed.png
 
 doc/images/%_placed.png: $(BUILD)/%/6_dplace.odb flow/image.tcl flow/image.py
+	$(call openroad,$*,image)
+
+doc/images/%_routed.png: export STAGE = final
+doc/images/%_routed.png: $(BUILD)/%/final.odb flow/image.tcl flow/image.py
 	$(call openroad,$*,image)
 
 report:

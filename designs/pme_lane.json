@@ -51,7 +51,8 @@
   ],
   "inc": [],
   "data": [
-   "tests/cases"
+   "tests/cases",
+   "tb/cases"
   ],
   "instance": "dut.u_lane0",
   "seconds": 40,

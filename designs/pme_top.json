@@ -63,7 +63,8 @@
   ],
   "inc": [],
   "data": [
-   "tests/cases"
+   "tests/cases",
+   "tb/cases"
   ],
   "seconds": 40,
   "plusargs": [

@@ -78,3 +78,15 @@ proc block_libs {corner} {
 # Level settings; SETTINGS points elsewhere only to test the checks
 set settings_file [expr {[info exists ::env(SETTINGS)] ? $::env(SETTINGS) : "$flow_dir/$design.tcl"}]
 source $settings_file
+
+# Filler and decap cells of every flavour in use
+proc fill_cells {} {
+  global vt_flavours
+  set cells {}
+  foreach vt $vt_flavours {
+    foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+      lappend cells ${name}_ASAP7_75t_$vt
+    }
+  }
+  return $cells
+}

@@ -1,7 +1,7 @@
 # Setup repair and legal placement
 source [file join [file dirname [info script]] openroad.tcl]
 
-read_stage 5_gplace SS
+read_stage 5_stitch SS
 read_constraints
 apply_dont_use
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer

@@ -49,14 +49,14 @@ set reference_height [dbu_um [[$reference getMaster] getHeight]]
 # east) and odd words east of it (R0, pins west). The two pairs stand back to back.
 set back_gap [expr {2 * $macro_halo}]
 set block_width [expr {4 * $window_width + 2 * $pin_channel + $back_gap}]
-set block_height [expr {2 * $window_height}]
+set block_height [expr {2 * $window_height + $window_stack_gap}]
 
 # Macro origins in a core of the given size. The reference SRAM stands in the south-east
 # corner with its pins west, so the datapath band stays whole west of it and the east
 # channel opens onto it above the SRAM.
 proc macro_layout {core_width core_height} {
   global windows reference window_width window_height reference_width reference_height
-  global pin_channel back_gap block_width
+  global pin_channel back_gap block_width window_stack_gap
   set offset [expr {($core_width - $block_width) / 2}]
   set layout {}
   foreach inst $windows bank {0 1 2 3 4 5 6 7} {
@@ -66,7 +66,7 @@ proc macro_layout {core_width core_height} {
     set level [expr {$phase % 2}]
     set column [expr {2 * $pair + $word}]
     set x [expr {$offset + $column * $window_width + ($pair + $word) * $pin_channel + $pair * $back_gap}]
-    set y [expr {$core_height - (2 - $level) * $window_height}]
+    set y [expr {$core_height - (2 - $level) * $window_height - (1 - $level) * $window_stack_gap}]
     lappend layout [list $inst [expr {$word ? "R0" : "MY"}] $x $y $window_width $window_height north]
   }
   lappend layout [list $reference R0 [expr {$core_width - $reference_width}] 0 $reference_width $reference_height south]

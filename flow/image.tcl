@@ -1,8 +1,10 @@
-# Picture of the placed block, drawn by KLayout from its DEF
+# Picture of a placed or routed block, drawn by KLayout from its DEF
 source [file join [file dirname [info script]] openroad.tcl]
 
-read_stage 6_dplace SS
-write_def $build_dir/6_dplace.def
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "6_dplace"}]
+set name [dict get {6_dplace placed final routed} $stage]
+read_stage $stage SS
+write_def $build_dir/$stage.image.def
 file mkdir $root_dir/doc/images
-exec $::env(PYTHON_EXE) $flow_dir/image.py $build_dir/6_dplace.def $root_dir/doc/images/${design}_placed.png \
+exec $::env(PYTHON_EXE) $flow_dir/image.py $build_dir/$stage.image.def $root_dir/doc/images/${design}_$name.png \
   $tech_lef {*}[cell_lefs] {*}$block_lefs

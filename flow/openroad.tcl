@@ -15,8 +15,8 @@ proc snap {value grid} {
   return [expr {floor($value / $grid + 1e-6) * $grid}]
 }
 
-# Kit and block views for one corner
-proc read_kit {corner} {
+# Kit and block views, for one corner or several (slow first)
+proc read_kit {corners} {
   global tech_lef block_lefs platform_dir
   read_lef $tech_lef
   foreach lef [cell_lefs] {
@@ -26,14 +26,21 @@ proc read_kit {corner} {
     read_lef $lef
   }
   source $platform_dir/liberty_suppressions.tcl
-  foreach lib [concat [stdcell_libs $corner] [sram_libs] [block_libs $corner]] {
-    read_liberty $lib
+  set ::loaded_corners $corners
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach lib [concat [stdcell_libs $corner] [sram_libs] [block_libs $corner]] {
+      read_liberty {*}$option $lib
+    }
   }
 }
 
-proc read_stage {stage corner} {
+proc read_stage {stage corners} {
   global build_dir
-  read_kit $corner
+  read_kit $corners
   read_db $build_dir/$stage.odb
 }
 
@@ -179,7 +186,8 @@ proc report_figures {stage} {
   set area 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock] && [$master getType] ne "CORE_WELLTAP"} {
+    if {![$master isBlock] && [$master getType] ni {CORE_WELLTAP CORE_SPACER}
+        && ![string match DECAP* [$master getName]] && ![string match FILLER* [$master getName]]} {
       incr cells
       set area [expr {$area + [$master getWidth] * [$master getHeight]}]
     }
@@ -192,7 +200,9 @@ proc report_figures {stage} {
   set_false_path -from [get_ports scan_en]
   set functional_wns [worst_slack -max]
   set functional_tns [total_negative_slack -max]
+  # Unsetting takes the SDC's own exceptions from scan_en too, so the SDC is read again
   unset_path_exceptions -from [get_ports scan_en]
+  read_constraints
   set file [open $build_dir/reports/$stage.figures w]
   puts $file [format "wns_ps %.1f" $wns]
   puts $file [format "tns_ps %.1f" $tns]
@@ -266,4 +276,74 @@ proc utilization {block} {
   }
   set free [expr {($cx1 - $cx0) * ($cy1 - $cy0) - [union_area $blocked]}]
   return [list [expr {$cells / $free}] $cells $free]
+}
+
+# Clock pins of every register, by the Liberty cell's clock pin name
+proc register_clock_pins {block} {
+  set pins {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(SDF|DFF|ASYNC_DFF)} $master]} {
+      lappend pins [$inst getName]/CLK
+    }
+  }
+  return $pins
+}
+
+proc macro_clock_pins {block} {
+  set pins {}
+  foreach inst [block_macros $block] {
+    if {[$inst findITerm clk] ne "NULL"} {
+      lappend pins [$inst getName]/clk
+    }
+  }
+  return $pins
+}
+
+# Rising-edge clock arrival at a pin, early (min) or late (max), at the first corner loaded
+proc pin_clock_arrival {pin_name which} {
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "no pin $pin_name"
+  }
+  sta::redirect_string_begin
+  set scene [expr {[sta::multi_scene] ? [list -scene [lindex $::loaded_corners 0]] : {}}]
+  set failed [catch {report_arrival {*}$scene $pin} message]
+  set text [sta::redirect_string_end]
+  if {$failed} {
+    error "report_arrival $pin_name: $message"
+  }
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clock arrival at $pin_name: $text"
+  }
+  return [expr {$which eq "min" ? $early : $late}]
+}
+
+proc mean_pin_arrival {pins which} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [pin_clock_arrival $pin $which]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# Insertion and spread of the clock at registers and macros, for the run records
+proc report_clock_tree {stage} {
+  global build_dir
+  set block [ord::get_db_block]
+  set file [open $build_dir/reports/$stage.clock.txt w]
+  foreach {group pins} [list registers [register_clock_pins $block] macros [macro_clock_pins $block]] {
+    if {[llength $pins] == 0} {
+      continue
+    }
+    foreach which {max min} {
+      set arrivals [lmap pin $pins { pin_clock_arrival $pin $which }]
+      set sorted [lsort -real $arrivals]
+      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      puts $file [format "%s %s count %d min_ps %.1f mean_ps %.1f max_ps %.1f spread_ps %.1f" $group $which \
+        [llength $arrivals] [lindex $sorted 0] $mean [lindex $sorted end] [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
+    }
+  }
+  close $file
+  puts [exec cat $build_dir/reports/$stage.clock.txt]
 }

@@ -13,6 +13,10 @@ set macro_halo 2.0
 set pin_channel 14.0
 set pin_edge bottom
 set channel_mouth 15.0
+# The upper bank's lowest read pin sits 48 nm above its edge, too close to the lower
+# bank's obstruction for a wire to reach it, so the two levels stand apart. The gap
+# is eight rows, the least that keeps the lower bank's pins on the M4 tracks.
+set window_stack_gap 2.16
 
 # Routing
 set min_layer M2
@@ -25,3 +29,13 @@ set pin_layers_horizontal {M4}
 
 # Placement
 set place_density 0.62
+
+# Clock tree
+set clock_root_cell BUFx12_ASAP7_75t_$first_vt
+set clock_buffer_cells [list BUFx4_ASAP7_75t_$first_vt BUFx8_ASAP7_75t_$first_vt BUFx12_ASAP7_75t_$first_vt]
+set sram_clock_lead 50.0
+set hold_margin 10.0
+set sram_clock_cell BUFx4_ASAP7_75t_$first_vt
+
+# Global route: capacity kept back on every layer for the detailed router
+set routing_adjustment 0.25

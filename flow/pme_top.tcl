@@ -5,8 +5,8 @@ set clock_period 1176
 set rtl_files [lsort [glob -nocomplain $root_dir/rtl/*.sv]]
 set blackboxes {pme_lane}
 
-# The lanes as hard blocks, from the placed lane's views
-set lane_dir [file join [file dirname $build_dir] pme_lane]
+# The lanes as hard blocks, from the routed lane's views
+set lane_dir [file join [file dirname $build_dir] pme_lane views]
 set block_lefs [list $lane_dir/pme_lane.lef]
 proc block_libs {corner} {
   global lane_dir
@@ -40,3 +40,7 @@ set pin_layers_horizontal {M4 M6}
 
 # Placement
 set place_density 0.65
+
+# Global route: capacity kept back on every layer for the detailed router
+set routing_adjustment 0.25
+set hold_margin 10.0

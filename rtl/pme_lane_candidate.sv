@@ -278,8 +278,14 @@ module pme_lane_candidate
   assign wide_displacement_x = 8'(displacement_x);
   assign wide_displacement_y = 8'(displacement_y);
 
+  // The state is random until the reset has acted, so nothing is judged before it
+  bit reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (!reset && enable && issue_valid) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+    else if (reset_seen && enable && issue_valid) begin
       if (phase >= 3'd1 && phase <= 3'd4) begin
         assert (wide_displacement_x >= -radius && wide_displacement_x < radius);
         assert (wide_displacement_y >= -radius && wide_displacement_y < radius);

@@ -211,9 +211,15 @@ module pme_lane_reference
 
   // Reads in phases 3 to 6 and writes elsewhere never meet. Between passes
   // the phase is not yet aligned with the top's, so the phase rule applies
-  // only while a row is built.
+  // only while a row is built. The state is random until the reset has acted, so nothing is
+  // judged before it.
+  bit reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+    else if (reset_seen) begin
       assert (!(read_request && reference_write));
       assert (!reference_write || !enable || phase <= 3'd2 || !build_valid);
     end

@@ -169,9 +169,15 @@ module pme_lane_sequencer
     end
   end
 
-  // Within a row stalls only repeat phase 0, and a row starts only after the previous one is built
+  // Within a row stalls only repeat phase 0, and a row starts only after the previous one is built.
+  // The state is random until the reset has acted, so nothing is judged before it.
+  bit reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+    else if (reset_seen) begin
       assert (enable || phase == 3'd0 || !(build_valid || issue_valid));
       assert (!begin_row || !build_valid);
       assert (!begin_row || phase == 3'd0 || !issue_valid);

@@ -164,9 +164,15 @@ module pme_lane_window
     end
   end
 
-  // Window fill happens only between tiles
+  // Window fill happens only between tiles. The state is random until the reset has acted, so
+  // nothing is judged before it.
+  bit reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+    else if (reset_seen) begin
       assert (!(window_write && read_enable));
     end
   end

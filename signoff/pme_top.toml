@@ -17,9 +17,9 @@ sdc = ["constraints/pme_top.sdc"]
 
 [[macro]]
 name = "pme_lane"
-lef = "build/pme_lane/pme_lane.lef"
+lef = "build/pme_lane/views/pme_lane.lef"
 gds = "build/pme_lane/final.gds"
-lib = { slow = "build/pme_lane/pme_lane_SS.lib", typical = "build/pme_lane/pme_lane_TT.lib", fast = "build/pme_lane/pme_lane_FF.lib" }
+lib = { slow = "build/pme_lane/views/pme_lane_SS.lib", typical = "build/pme_lane/views/pme_lane_TT.lib", fast = "build/pme_lane/views/pme_lane_FF.lib" }
 
 [[macro]]
 name = "fakeram7_256x256"

@@ -597,6 +597,13 @@ module pme_tb;
   // Cases
   //--------------------------------------------------------------------------
 
+  // The model's cases, and the few that the bench keeps for itself
+  function automatic string case_prefix(input string name);
+    if (name == "limits")
+      return {"tb/cases/", name};
+    return {"tests/cases/", name};
+  endfunction
+
   task automatic load_case(input string name);
     string path;
     case_name = name;
@@ -606,11 +613,11 @@ module pme_tb;
       case_output[i] = OUTPUT_EMPTY;
     for (int i = 0; i < 4; i++)
       case_config[i] = CONFIG_EMPTY;
-    path = {"tests/cases/", name, ".cfg.hex"};
+    path = {case_prefix(name), ".cfg.hex"};
     $readmemh(path, case_config);
-    path = {"tests/cases/", name, ".stream.hex"};
+    path = {case_prefix(name), ".stream.hex"};
     $readmemh(path, case_stream);
-    path = {"tests/cases/", name, ".out.hex"};
+    path = {case_prefix(name), ".out.hex"};
     $readmemh(path, case_output);
 
     // configuration
@@ -649,7 +656,7 @@ module pme_tb;
     string path;
     for (int i = 0; i < 4; i++)
       peek_config[i] = CONFIG_EMPTY;
-    path = {"tests/cases/", name, ".cfg.hex"};
+    path = {case_prefix(name), ".cfg.hex"};
     $readmemh(path, peek_config);
     if (peek_config[2] === CONFIG_EMPTY || peek_config[3] !== CONFIG_EMPTY || peek_config[0] > 15)
       fatal($sformatf("case %s: bad configuration", name));
@@ -1152,9 +1159,10 @@ module pme_tb;
   endtask
 
   task automatic test_saturate();
-    watchdog(400.0);
+    watchdog(700.0);
     plain_tile("saturate");
     plain_tile("saturate_left");
+    plain_tile("limits");
   endtask
 
   task automatic test_framing();

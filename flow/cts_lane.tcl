@@ -1,0 +1,142 @@
+# Lane clock tree, SRAM clocks ahead of the registers, repair after the tree
+source [file join [file dirname [info script]] openroad.tcl]
+
+read_stage 6_dplace {SS FF}
+read_constraints
+apply_dont_use
+set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
+set block [ord::get_db_block]
+
+# SRAM clock pins come off the net before the tree is built. On one tree with the
+# registers they would be balanced to the registers, and we want them early.
+set sram_pins {}
+foreach inst [block_macros $block] {
+  set pin [$inst findITerm clk]
+  lappend sram_pins $pin
+  $pin disconnect
+}
+
+clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_buffer_cells \
+  -sink_clustering_enable -repair_clock_nets
+
+# The port budgets follow the tree once it is built
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# Each SRAM gets a buffer beside its clock pin, fed from the tree net whose driver
+# comes closest to the registers' mean arrival less the lead. Wire and buffer are
+# first estimated at 25 ps and 0.25 ps a micron, then corrected from what is measured.
+set flop_arrival [mean_pin_arrival [register_clock_pins $block] max]
+set target [expr {$flop_arrival - $sram_clock_lead}]
+set tree_nets {}
+foreach inst [$block getInsts] {
+  set output [$inst findITerm Y]
+  if {[string match BUF* [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"
+      && [[$output getNet] getSigType] eq "CLOCK"} {
+    lappend tree_nets [list [$output getNet] [$inst getName]/Y {*}[$inst getLocation]]
+  }
+}
+set tree_nets [lmap entry $tree_nets {
+  linsert $entry 2 [pin_clock_arrival [lindex $entry 1] max]
+}]
+puts [format "sram clocks: %d tree nets, registers at %.1f ps, target %.1f ps" [llength $tree_nets] $flop_arrival $target]
+
+set sram_master [[ord::get_db] findMaster $sram_clock_cell]
+set sram_buffers {}
+foreach pin $sram_pins {
+  set inst [$pin getInst]
+  set box [$pin getBBox]
+  set macro [$inst getBBox]
+  if {[$box xMin] + [$box xMax] < [$macro xMin] + [$macro xMax]} {
+    set x [expr {[$macro xMin] - [um 3.0]}]
+  } else {
+    set x [expr {[$macro xMax] + [um 3.0]}]
+  }
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set buffer [odb::dbInst_create $block $sram_master clkbuf_sram_[$inst getName]]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clk_sram_[$inst getName]]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  lappend sram_buffers [list $buffer $x $y [$inst getName]/clk 0.0]
+}
+
+# Each entry: buffer, position, SRAM pin name, correction and raw estimate
+proc hang_sram_buffers {} {
+  global sram_buffers tree_nets target
+  set hung {}
+  foreach entry $sram_buffers {
+    lassign $entry buffer x y sram_pin correction
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    set best ""
+    set best_error 1e9
+    foreach tree $tree_nets {
+      lassign $tree net pin arrival tree_x tree_y
+      set distance [dbu_um [expr {abs($tree_x - $x) + abs($tree_y - $y)}]]
+      set estimate [expr {$arrival + 25.0 + 0.25 * $distance}]
+      set error [expr {abs($estimate + $correction - $target)}]
+      if {$error < $best_error} {
+        set best_error $error
+        set best $net
+        set best_estimate $estimate
+      }
+    }
+    $input connect $best
+    lappend hung [list $buffer $x $y $sram_pin $correction $best_estimate]
+  }
+  set sram_buffers $hung
+}
+
+# Corrections can overshoot where tree nets are sparse, so the round with the
+# smallest worst error is kept
+set best_error 1e9
+foreach round {1 2 3 4} {
+  hang_sram_buffers
+  estimate_parasitics -placement
+  set report {}
+  set worst 0.0
+  set hung {}
+  set sram_buffers [lmap entry $sram_buffers {
+    lassign $entry buffer x y sram_pin correction estimate
+    set measured [pin_clock_arrival $sram_pin max]
+    set source [[[$buffer findITerm A] getNet] getName]
+    lappend hung [list $buffer $source]
+    lappend report [format "round %d %s from %s arrival_ps %.1f target_ps %.1f" $round $sram_pin $source $measured $target]
+    set worst [expr {max($worst, abs($measured - $target))}]
+    list $buffer $x $y $sram_pin [expr {($correction + $measured - $estimate) / 2.0}]
+  }]
+  puts [join $report "\n"]
+  if {$worst < $best_error} {
+    set best_error $worst
+    set best_hung $hung
+    set sram_report $report
+  }
+}
+foreach pair $best_hung {
+  lassign $pair buffer source
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect [$block findNet $source]
+}
+detailed_placement
+estimate_parasitics -placement
+
+estimate_parasitics -placement
+repair_timing -setup -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_clock_tree 7_cts
+report_figures 7_cts
+set file [open $build_dir/reports/7_cts.sram_clocks.txt w]
+puts $file [join $sram_report "\n"]
+close $file
+write_db $build_dir/7_cts.odb

@@ -72,8 +72,11 @@ $(LANE)/7_cts.odb: $(LANE)/6_dplace.odb flow/cts_lane.tcl
 $(LANE)/8_groute.odb: $(LANE)/7_cts.odb flow/global_route.tcl
 	$(call openroad,pme_lane,global_route)
 
-$(LANE)/final.odb: $(LANE)/8_groute.odb flow/detail_route.tcl
+$(LANE)/9_route.odb: $(LANE)/8_groute.odb flow/detail_route.tcl
 	$(call openroad,pme_lane,detail_route)
+
+$(LANE)/final.odb: $(LANE)/9_route.odb flow/final.tcl
+	$(call openroad,pme_lane,final)
 
 # Views of the placed lane, one corner a session; the slow one writes the LEF too
 define abstract
@@ -115,12 +118,13 @@ endef
 $(LANE)/final.gds: $(LANE)/final.odb
 	$(call gds,pme_lane,,)
 
-# Hand-off views of the routed lane, one corner a session; the slow one writes the LEF too
+# Hand-off views of a routed level, one corner a session; the slow one writes the LEF
+# and netlist too
 define views
-	@mkdir -p $(LANE)/views
-	@start=$$SECONDS; DESIGN=pme_lane BUILD_DIR=$(abspath $(LANE)) CORNER=$(1) openroad -threads $(THREADS) -no_init -exit flow/views.tcl \
-	  > $(LANE)/logs/views_$(1).log 2>&1 || { tail -30 $(LANE)/logs/views_$(1).log; exit 1; }; \
-	  echo "openroad views ($(1)): $$((SECONDS - start)) s"
+	@mkdir -p $(BUILD)/$(2)/views
+	@start=$$SECONDS; DESIGN=$(2) BUILD_DIR=$(abspath $(BUILD))/$(2) CORNER=$(1) openroad -threads $(THREADS) -no_init -exit flow/views.tcl \
+	  > $(BUILD)/$(2)/logs/views_$(1).log 2>&1 || { tail -30 $(BUILD)/$(2)/logs/views_$(1).log; exit 1; }; \
+	  echo "openroad views ($(2), $(1)): $$((SECONDS - start)) s"
 endef
 
 lane-views: $(LANE)/views/pme_lane_SS.lib $(LANE)/views/pme_lane_TT.lib $(LANE)/views/pme_lane_FF.lib
@@ -129,13 +133,24 @@ $(LANE)/reports/clock_latency.txt: $(LANE)/views/pme_lane_SS.lib $(LANE)/views/p
 	cat $(foreach corner,SS TT FF,$(LANE)/views/clock_latency_$(corner).txt) > $@
 
 $(LANE)/views/pme_lane.lef $(LANE)/views/pme_lane_SS.lib &: $(LANE)/final.odb flow/views.tcl $(CONSTRAINTS)
-	$(call views,SS)
+	$(call views,SS,pme_lane)
 
 $(LANE)/views/pme_lane_TT.lib: $(LANE)/final.odb flow/views.tcl $(CONSTRAINTS)
-	$(call views,TT)
+	$(call views,TT,pme_lane)
 
 $(LANE)/views/pme_lane_FF.lib: $(LANE)/final.odb flow/views.tcl $(CONSTRAINTS)
-	$(call views,FF)
+	$(call views,FF,pme_lane)
+
+top-views: $(TOP)/views/pme_top_SS.lib $(TOP)/views/pme_top_TT.lib $(TOP)/views/pme_top_FF.lib
+
+$(TOP)/views/pme_top.lef $(TOP)/views/pme_top_SS.lib &: $(TOP)/final.odb flow/views.tcl $(CONSTRAINTS)
+	$(call views,SS,pme_top)
+
+$(TOP)/views/pme_top_TT.lib: $(TOP)/final.odb flow/views.tcl $(CONSTRAINTS)
+	$(call views,TT,pme_top)
+
+$(TOP)/views/pme_top_FF.lib: $(TOP)/final.odb flow/views.tcl $(CONSTRAINTS)
+	$(call views,FF,pme_top)
 
 # Top, on the lane's views
 top: $(TOP)/6_dplace.odb
@@ -178,8 +193,11 @@ $(TOP)/reports/clock_tree_%.txt: $(TOP)/7_cts.odb flow/clock_report.tcl $(LANE)/
 $(TOP)/8_groute.odb: $(TOP)/7_cts.odb flow/global_route.tcl
 	$(call openroad,pme_top,global_route)
 
-$(TOP)/final.odb: $(TOP)/8_groute.odb flow/detail_route.tcl
+$(TOP)/9_route.odb: $(TOP)/8_groute.odb flow/detail_route.tcl
 	$(call openroad,pme_top,detail_route)
+
+$(TOP)/final.odb: $(TOP)/9_route.odb flow/final.tcl
+	$(call openroad,pme_top,final)
 
 $(TOP)/final.gds: $(TOP)/final.odb $(LANE)/final.gds $(LANE)/views/pme_lane.lef
 	$(call gds,pme_top,$(abspath $(LANE)/views/pme_lane.lef),$(abspath $(LANE)/final.gds))
@@ -195,9 +213,9 @@ four-state:
 
 # Scan shift through every chain of both levels
 .PHONY: scan-sim
-scan-sim: $(LANE)/5_stitch.v $(TOP)/5_stitch.v scripts/scan_shift.py tb/scan/scan_shift_tb.sv
+scan-sim: $(LANE)/5_stitch.v $(TOP)/5_stitch.v $(LANE)/views/pme_lane.lef scripts/scan_shift.py tb/scan/scan_shift_tb.sv
 	python3 scripts/scan_shift.py --design pme_lane
-	python3 scripts/scan_shift.py --design pme_top
+	python3 scripts/scan_shift.py --design pme_top --lane-lef $(LANE)/views/pme_lane.lef
 
 # Floorplan and scan targets on the placed databases
 check: check-lane check-top
@@ -247,13 +265,55 @@ ci-early-lane: $(LANE)/5_gplace.odb
 ci-early-top: $(TOP)/1_synth.v
 	signoff run signoff/pme_top.toml --early $(TOP)/1_synth.v -j 2 --out $(CI)/pme_top.early
 
+# Our own checks of targets that signoff does not measure, on the routed levels
+CHECKS ?= $(BUILD)/checks
+CORNERS := SS TT FF
+LANE_VIEWS := $(foreach corner,$(CORNERS),$(LANE)/views/pme_lane_$(corner).lib)
+FLAT_INPUTS := $(TOP)/final.odb $(LANE_VIEWS) scripts/flat_timing.tcl $(CONSTRAINTS)
+export CHECKS_DIR := $(abspath $(CHECKS))
+
+.PHONY: flat-timing clock-targets physical-targets idle-power ir-sum
+
+# One sta session a mode and corner, on final.v and final.spef of the top and the lane's views;
+# make -j3 runs three at once
+flat-timing: $(foreach mode,func shift,$(foreach corner,$(CORNERS),$(CHECKS)/flat_timing/flat_$(mode)_$(corner).figures))
+
+$(CHECKS)/flat_timing/flat_%.figures: $(FLAT_INPUTS)
+	@mkdir -p $(CHECKS)/flat_timing
+	@SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) sta -no_init -no_splash -exit \
+	  scripts/flat_timing.tcl > $(CHECKS)/flat_timing/flat_$*.log 2>&1 || { tail -20 $(CHECKS)/flat_timing/flat_$*.log; exit 1; }
+	@grep -h '^flat timing' $(CHECKS)/flat_timing/flat_$*.log
+
+clock-targets: $(foreach corner,$(CORNERS),$(CHECKS)/flat_timing/clock_targets_$(corner).figures)
+
+$(CHECKS)/flat_timing/clock_targets_%.figures: $(FLAT_INPUTS) scripts/clock_targets.tcl
+	@mkdir -p $(CHECKS)/flat_timing
+	@CORNER=$* sta -no_init -no_splash -exit scripts/clock_targets.tcl > $(CHECKS)/flat_timing/clock_targets_$*.log 2>&1 \
+	  || { tail -20 $(CHECKS)/flat_timing/clock_targets_$*.log; exit 1; }
+	@grep -h '^tap_spread_ps\|^insertion_max_ps\|^skew_ps' $(CHECKS)/flat_timing/clock_targets_$*.txt | sed 's/^/$*: /'
+
+physical-targets: $(LANE)/final.odb $(TOP)/final.odb scripts/physical_targets.tcl
+	@mkdir -p $(CHECKS)
+	@for level in pme_lane pme_top; do \
+	  DESIGN=$$level FIGURES=$(CHECKS)/$$level/physical_targets.figures openroad -threads $(THREADS) -no_init -exit \
+	    scripts/physical_targets.tcl > $(CHECKS)/physical_targets_$$level.log 2>&1 \
+	    || { tail -20 $(CHECKS)/physical_targets_$$level.log; exit 1; }; \
+	  sed -n '/^physical targets/,/^excluded/p' $(CHECKS)/physical_targets_$$level.log; \
+	done
+
+idle-power: $(TOP)/final.odb $(LANE)/views/pme_lane_TT.lib scripts/idle_power.py scripts/idle_power.tcl tb/pme_tb.sv
+	python3 scripts/idle_power.py --threads $(THREADS) --work $(CHECKS)/idle_power
+
+ir-sum:
+	python3 scripts/ir_sum.py --figures $(CHECKS)/ir_sum.figures
+
 # Full sign-off: both levels to GDS, the lane first, then signoff and our own checks.
 # Failures are reported at the end, so one miss does not hide the others.
 SIGNOFF_OUT := $(BUILD)/signoff
-OWN_CHECKS := scan-sim four-state
+OWN_CHECKS := scan-sim four-state flat-timing clock-targets physical-targets idle-power ir-sum
 
 .PHONY: signoff signoff-lane signoff-top own-checks
-signoff: $(LANE)/final.gds lane-views $(TOP)/final.gds
+signoff: $(LANE)/final.gds lane-views $(TOP)/final.gds top-views
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-lane || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \

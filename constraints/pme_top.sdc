@@ -10,7 +10,11 @@ create_clock -name clk_reg -period $pme::clk_reg_period [get_ports clk_reg]
 source [file join [file dirname [info script]] pme_common.sdc]
 
 # Drivers and loads
-set_driving_cell -lib_cell $pme::port_driver -pin Y [all_inputs]
+if {$pme::clock_driver} {
+    set_driving_cell -lib_cell $pme::port_driver -pin Y [all_inputs]
+} else {
+    set_driving_cell -lib_cell $pme::port_driver -pin Y [all_inputs -no_clocks]
+}
 set_load $pme::port_load [all_outputs]
 
 # Port budgets count from the mean clock arrival at the top's registers

@@ -15,14 +15,15 @@ file                                      use
 ``constraints/pme_lane.sdc``              lane, sign-off modes
 ``constraints/pme_lane_flow.sdc``         lane in the flow
 ``constraints/pme_lane_views.sdc``        lane, for writing its timing views
+``constraints/pme_top_views.sdc``         top level, for writing its timing views
 ``constraints/pme_budgets.tcl``           periods and budgets of both levels
 ``constraints/pme_common.sdc``            uncertainty, derates, scan enable
 ========================================  ====================================
 
 The flow files differ from the sign-off files in one respect: they leave
-``scan_en`` free. The views file leaves ``scan_en`` free as well, so that the
-lane's views keep the scan enable's arcs, and it puts no driving cell on
-``clk``, because ``write_timing_model`` would add that cell's delay to every
+``scan_en`` free. The views files leave ``scan_en`` free as well, so that the
+views keep the scan enable's arcs, and they put no driving cell on the clock
+ports, because ``write_timing_model`` would add that cell's delay to every
 arc. Views are written in a session with one corner loaded.
 
 Clocks and modes

@@ -8,20 +8,16 @@ set leaf_spread_target 15.0
 set insertion_target 595.0
 set skew_target 100.0
 
-# The lane's latency below its clock pin, as its clock stage writes it: one file with a line a
-# corner, or a file a corner beside the lane's views. Until then the slow corner takes the
-# given default and the other corners have no figure.
+# The lane's latency below its clock pin, one line a corner, as the lane's views stage
+# writes it. LANE_LATENCY stands in only while the file does not exist.
 proc lane_latency {corner default} {
   global lane_dir
-  set file $lane_dir/reports/clock_latency.txt
-  if {![file exists $file] && [file exists $lane_dir/views/clock_latency_$corner.txt]} {
-    set file $lane_dir/views/clock_latency_$corner.txt
-  }
+  set file [file join [file dirname $lane_dir] reports clock_latency.txt]
   if {![file exists $file]} {
-    if {$corner eq "SS"} {
-      return [list $default "default, $file not written yet"]
+    if {[info exists ::env(LANE_LATENCY)]} {
+      return [list $default "given, $file not written yet"]
     }
-    return [list {} "none at $corner until $file is written"]
+    error "no lane latency: $file is missing and LANE_LATENCY is not set"
   }
   set handle [open $file]
   set lines [split [read $handle] "\n"]

@@ -99,10 +99,11 @@ proc clock_net {name} {
   return $net
 }
 
-# Buffer from a clock net to a new net of its own name
+# Buffer from a clock net to a new net of the given name. The cell takes a suffix,
+# since a netlist can't give a cell and a net one name.
 proc add_buffer {name master x y input} {
   global block db
-  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  set inst [odb::dbInst_create $block [$db findMaster $master] ${name}_buf]
   place_fixed $inst $x $y
   [$inst findITerm A] connect $input
   set output [clock_net $name]
@@ -592,7 +593,7 @@ proc add_pad {group name master} {
   global block db
   lassign $group kind object
   set net [clock_net $name]
-  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  set inst [odb::dbInst_create $block [$db findMaster $master] ${name}_buf]
   if {$kind eq "net"} {
     set input $object
     while {[llength [loads $input]] == 1 && [string match clock_pad_* [[[lindex [loads $input] 0] getInst] getName]]} {
@@ -832,7 +833,7 @@ foreach iterm $srams {
   set target [expr {$registers - $sram_lead}]
 
   set name clock_sram_[llength $sram_report]
-  set buffer [odb::dbInst_create $block [$db findMaster $sram_buffer] $name]
+  set buffer [odb::dbInst_create $block [$db findMaster $sram_buffer] ${name}_buf]
   lassign [place_fixed $buffer {*}[iterm_xy $iterm]] x y
   set net [clock_net $name]
   [$buffer findITerm Y] connect $net

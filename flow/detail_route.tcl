@@ -1,4 +1,4 @@
-# Detailed route, filler cells and the final database
+# Detailed route and filler cells
 source [file join [file dirname [info script]] openroad.tcl]
 
 read_stage 8_groute {SS FF}
@@ -24,6 +24,4 @@ check_placement -verbose
 
 estimate_parasitics -global_routing
 report_figures 9_route
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog $build_dir/final.v
+write_db $build_dir/9_route.odb

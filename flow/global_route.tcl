@@ -21,13 +21,13 @@ estimate_parasitics -global_routing
 report_figures 8_groute_before_repair
 
 # Repairs move cells, so each is followed by legalization and a reroute of what moved
-repair_design
+repair_design -slew_margin $route_slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/8_groute.repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -verbose
+repair_timing -setup -setup_margin $route_setup_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 global_route -start_incremental
 detailed_placement

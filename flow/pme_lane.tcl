@@ -39,3 +39,8 @@ set sram_clock_cell BUFx4_ASAP7_75t_$first_vt
 
 # Global route: capacity kept back on every layer for the detailed router
 set routing_adjustment 0.25
+
+# Repair after global route keeps margins for what extraction adds. The lane lost
+# 14 ps of setup and four pins went over the slew limit from there to extraction.
+set route_slew_margin 20
+set route_setup_margin 15.0

@@ -44,3 +44,7 @@ set place_density 0.65
 # Global route: capacity kept back on every layer for the detailed router
 set routing_adjustment 0.25
 set hold_margin 10.0
+
+# Repair after global route, with no margins
+set route_slew_margin 0
+set route_setup_margin 0.0

@@ -1,4 +1,4 @@
-# Hand-off views of the routed lane at one corner; the slow session writes LEF and netlist too
+# Hand-off views of a routed level at one corner; the slow session writes LEF and netlist too
 source [file join [file dirname [info script]] openroad.tcl]
 
 # One corner a session: with several loaded, the fast view takes slow clock-to-output times

@@ -26,7 +26,16 @@ lane, PATCH_W 8           detailed     78.3             0.0                12.3 
 lane, PATCH_W 8           route trial  -96.1            -3,886             12.9  0         2032  15,554  `patch_width`_
 top, PATCH_W 8            global       100.1            0.0                12.1            2307  13,842  `patch_width`_
 top, PATCH_W 8            detailed     100.5            0.0                12.6            2307  13,842  `patch_width`_
+lane, routed              global       71.2             0.0                10.1  0         2229  17,392  `lane_first_route`_
+lane, routed              extracted    69.3             0.0                2.2             2229  17,392  `lane_first_route`_
+top, on routed lane       clock tree   40.7             0.0                10.0            2488  15,106  `top_first_route`_
+top, on routed lane       global       13.4             0.0                -44.8 0         2770  18,804  `top_first_route`_
 ========================  ===========  ===============  =================  ====  ========  ====  ======  ========================
+
+From the routed rows on, slack is with propagated clocks; the extracted row
+uses our own extraction with the platform's rules, and hold there is the FF
+corner's. The lane's whole sign-off run is in ``runs/signoff.csv``, and the
+top's clock tree in `top_clock_tree`_.
 
 The two stand-in rows ran on an earlier lane netlist with a clock and port
 delays of our own, before the lane constraints existed. The check of the
@@ -56,3 +65,6 @@ macros rather than by the 53% utilization (see `lane_reference_sram`_).
 .. _top_scan_enable: top_scan_enable.rst
 .. _check_floorplan_failure: check_floorplan_failure.rst
 .. _patch_width: patch_width.rst
+.. _lane_first_route: lane_first_route.rst
+.. _top_first_route: top_first_route.rst
+.. _top_clock_tree: top_clock_tree.rst

@@ -3,8 +3,9 @@ Top: first pass to detailed routing
 
 The top was rebuilt on the routed lane's views (``views/pme_lane.lef`` and
 one Liberty file a corner) and taken through its scripted clock tree and
-global route. Its detailed route was still running when this record was
-written, so the top has no routed GDS and no ``signoff`` run yet.
+global route. Its detailed route took 52 minutes on 8 threads and ended with no
+violations just before the stop, so the top has no GDS and no ``signoff`` run
+yet.
 
 The clock stage read the lane's latency from the lane's views (182.6 ps at SS)
 and built the H-tree and the local trees below the taps to it. Arrivals at SS

@@ -20,7 +20,7 @@ notes in [doc/integration.rst](doc/integration.rst), our own checks in
 [doc/design_review.rst](doc/design_review.rst).
 
 **Not signed off.** Both levels have been taken to a routed GDS and through a
-whole `signoff` run. The lane has been routed to GDS and passes a whole `signoff` run (SIGNOFF PASS), so the partition is signed off by the command; its 53% starting utilization, a target of our own check, is missed. The top has its clock tree and global route; its detailed route had not finished when these figures were taken, so it has no GDS and no `signoff` run yet.
+whole `signoff` run. The lane has been routed to GDS and passes a whole `signoff` run (SIGNOFF PASS), so the partition is signed off by the command; its 53% starting utilization, a target of our own check, is missed. The top has its clock tree and global route, and its detailed route ended with no violations just before the stop; it has no GDS and no `signoff` run yet.
 
 ## Targets and results
 

@@ -196,7 +196,16 @@ $(TOP)/8_groute.odb: $(TOP)/7_cts.odb flow/global_route.tcl
 $(TOP)/9_route.odb: $(TOP)/8_groute.odb flow/detail_route.tcl
 	$(call openroad,pme_top,detail_route)
 
-$(TOP)/final.odb: $(TOP)/9_route.odb flow/final.tcl
+# Timing ECO on the routed top. Extraction drops the router's patches from the
+# database, so it runs in a session of its own.
+$(TOP)/9_route.spef: $(TOP)/9_route.odb flow/extract.tcl
+	$(call openroad,pme_top,extract)
+
+$(TOP)/10_eco.odb: $(TOP)/9_route.odb $(TOP)/9_route.spef flow/eco.tcl
+	$(call openroad,pme_top,eco)
+
+$(TOP)/final.odb: export FINAL_SOURCE = 10_eco
+$(TOP)/final.odb: $(TOP)/10_eco.odb flow/final.tcl
 	$(call openroad,pme_top,final)
 
 $(TOP)/final.gds: $(TOP)/final.odb $(LANE)/final.gds $(LANE)/views/pme_lane.lef

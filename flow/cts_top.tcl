@@ -425,6 +425,37 @@ proc is_gate {inst} {
   return [string match ICG* [[$inst getMaster] getName]]
 }
 
+# Clock gates from synthesis sit by their enable logic, up to 30 um from their registers,
+# and an ICGx1 there drove its tree's first buffer with 225 ps of slew once routed. Each
+# one goes to the centre of what it clocks and is sized for it.
+proc gate_size {count} {
+  global first_vt
+  set size [expr {$count >= 64 ? 4 : ($count >= 16 ? 2 : 1)}]
+  return ICGx${size}_ASAP7_75t_$first_vt
+}
+set gates_moved 0
+foreach inst [$block getInsts] {
+  if {![is_gate $inst] || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output eq "NULL"} {
+    continue
+  }
+  set points [lmap iterm [loads $output] { iterm_xy $iterm }]
+  if {[llength $points] == 0} {
+    continue
+  }
+  $inst swapMaster [$db findMaster [gate_size [llength $points]]]
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  incr gates_moved
+}
+detailed_placement
+puts "clock gates placed and sized: $gates_moved"
+
 # Local trees: the taps, every gated net behind them, and clk_reg with its gated nets
 proc gated_nets {net} {
   set found {}
@@ -447,17 +478,80 @@ dict for {branch quadrants} $taps {
   }
 }
 set register_net [[$block findBTerm [get_full_name [get_property [get_clocks clk_reg] sources]]] getNet]
-set cts_nets [lmap net [concat $local_nets [list $register_net] [gated_nets $register_net]] { $net getName }]
+
+# Gated nets get trees of their own. Given a gated net, the tree builder put its first
+# buffers beside the tap's root, 40 um from the registers, and the net came out 120 ps
+# late once routed. The sinks are halved along the longer side until a part holds at most
+# a given count within a given span, each part gets a buffer at its centre, and more than
+# a few leaf buffers get a level above them the same way.
+set leaf_size 32
+set leaf_span 30.0
+set leaf_buffer BUFx8_ASAP7_75t_$first_vt
+set branch_size 6
+set branch_buffer BUFx12_ASAP7_75t_$first_vt
+proc split_sinks {iterms size span} {
+  set points [lmap iterm $iterms { iterm_xy $iterm }]
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $iterms] <= $size && [dbu_um [expr {max($width, $height)}]] <= $span} {
+    return [list $iterms]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set order [lsort -integer -index 1 [lmap iterm $iterms point $points { list $iterm [lindex $point $axis] }]]
+  set half [expr {[llength $order] / 2}]
+  return [concat [split_sinks [lmap entry [lrange $order 0 [expr {$half - 1}]] { lindex $entry 0 }] $size $span] \
+    [split_sinks [lmap entry [lrange $order $half end] { lindex $entry 0 }] $size $span]]
+}
+proc buffer_parts {net iterms size span master prefix} {
+  set inputs {}
+  foreach part [split_sinks $iterms $size $span] {
+    set points [lmap iterm $part { iterm_xy $iterm }]
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+    foreach iterm $part {
+      $iterm disconnect
+    }
+    lassign [add_buffer ${prefix}_[llength $inputs] $master $x $y $net] inst output
+    foreach iterm $part {
+      $iterm connect $output
+    }
+    lappend inputs [$inst findITerm A]
+  }
+  return $inputs
+}
+set gated_all [concat {*}[lmap net [concat $local_nets [list $register_net]] { gated_nets $net }]]
+set gated_trees 0
+foreach net [lsort -unique $gated_all] {
+  set gated_sinks [loads $net]
+  if {[llength $gated_sinks] <= $leaf_size} {
+    continue
+  }
+  set leaves [buffer_parts $net $gated_sinks $leaf_size $leaf_span $leaf_buffer clock_leaf_$gated_trees]
+  if {[llength $leaves] > $branch_size} {
+    buffer_parts $net $leaves $branch_size 1e6 $branch_buffer clock_branch_$gated_trees
+  }
+  incr gated_trees
+}
+puts "own trees on $gated_trees gated nets"
+
+set local_gated [lsort -unique $gated_all]
+set cts_nets [lmap net [concat $local_nets [list $register_net]] {
+  expr {$net in $local_gated ? [continue] : [$net getName]}
+}]
 puts "tree builder on [llength $cts_nets] nets"
 
 # The builder's latency balancing finds no timing path to the registers behind the gates
 # (CTS-0179, one a register) and adds almost no delay, so the groups below each tap are
 # balanced further down instead. Without dummy loads and with clusters of 30 it took 564
-# buffers, against 665 and 261 dummy loads with its defaults.
+# buffers, against 665 and 261 dummy loads with its defaults. Clusters up to 80 um
+# across left leaf nets of 50 um with 233 ps of clock slew at TT after routing, so
+# they are kept to 40 um.
 suppress_message CTS 179
 clock_tree_synthesis -clk_nets $cts_nets -root_buf $tree_buffer -dont_use_dummy_load \
   -buf_list [lmap size {4 8 12} { string cat BUFx${size}_ASAP7_75t_$first_vt }] \
-  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 80
+  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 40
 unsuppress_message CTS 179
 
 # The builder left some buffers across an SRAM from the registers they drive (one 40 um away,

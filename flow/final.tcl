@@ -1,7 +1,9 @@
 # Final database, netlist and DEF from the routed block, then extracted figures
 source [file join [file dirname [info script]] openroad.tcl]
 
-read_stage 9_route {SS FF}
+# The last routed stage: the detailed route, or an ECO on it
+set source_stage [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "9_route"}]
+read_stage $source_stage {SS FF}
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog $build_dir/final.v

@@ -21,7 +21,8 @@ estimate_parasitics -global_routing
 report_figures 8_groute_before_repair
 
 # Repairs move cells, so each is followed by legalization and a reroute of what moved
-repair_design -slew_margin $route_slew_margin
+set cap_margin [expr {[info exists route_cap_margin] ? $route_cap_margin : 0}]
+repair_design -slew_margin $route_slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/8_groute.repair_design.rpt
@@ -29,6 +30,9 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build_d
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_setup_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
+if {[info exists route_repair_after_hold] && $route_repair_after_hold} {
+  repair_design -slew_margin $route_slew_margin -cap_margin $cap_margin
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/8_groute.repair_timing.rpt

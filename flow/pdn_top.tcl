@@ -9,17 +9,29 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
-# Rails and straps in the strip, a mesh over everything from M6 up. VDD and VSS
-# alternate half a bump pitch apart on M8 and M9.
+# Rails and straps in the strip, a mesh over everything from M6 up. M8 and M9 may be
+# at most 2 um wide, so each carries many straps. M8 alternates VDD and VSS every
+# half strap pitch. On M9 each rail has three straps under its bump column, the two
+# rails' columns half a bump pitch apart. pdngen drops M9 straps closer than about
+# 4 um to each other without a message, so the column's straps stand a full strap
+# pitch apart.
 set half_pitch [expr {$bump_pitch / 2}]
+set top_strap_width 1.6
+set top_strap_pitch 5.4
+set column_straps 3
 define_pdn_grid -name core -pins {}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$half_pitch - 1.6}] -pitch $bump_pitch -offset [expr {$half_pitch / 2}]
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$half_pitch - 1.6}] -pitch $bump_pitch -offset [expr {$half_pitch / 2}]
+add_pdn_stripe -grid core -layer M8 -width $top_strap_width \
+  -spacing [expr {$top_strap_pitch / 2 - $top_strap_width}] -pitch $top_strap_pitch -offset 1.0
+for {set strap 0} {$strap < $column_straps} {incr strap} {
+  set offset [expr {$half_pitch / 2 + ($strap - $column_straps / 2) * $top_strap_pitch}]
+  add_pdn_stripe -grid core -layer M9 -width $top_strap_width \
+    -spacing [expr {$half_pitch - $top_strap_width}] -pitch $bump_pitch -offset $offset
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -36,8 +48,9 @@ add_pdn_connect -grid srams -layers {M4 M5}
 
 pdngen
 
-# Bumps: block pins where each rail's M9 straps cross its own M8 straps, so every
-# rail has a square grid of one bump pitch, VDD and VSS half a pitch apart
+# Bumps: a square grid of one bump pitch for each rail, VDD and VSS half a pitch
+# apart both ways. Each bump is one pin with a box on every strap of its column
+# under the pad, so the feed is spread over the pad.
 proc rail_shapes {net layer} {
   set shapes {}
   foreach swire [$net getSWires] {
@@ -51,10 +64,10 @@ proc rail_shapes {net layer} {
 }
 
 set tech [ord::get_db_tech]
-set m8 [$tech findLayer M8]
 set m9 [$tech findLayer M9]
 set half_bump [um [expr {$bump_size / 2}]]
-foreach net_name {VDD VSS} {
+set core [$block getCoreArea]
+foreach net_name {VDD VSS} first_row [list [expr {$half_pitch / 2}] [expr {$half_pitch * 1.5}]] {
   set net [$block findNet $net_name]
   set bterm [$block findBTerm $net_name]
   if {$bterm eq "NULL"} {
@@ -62,15 +75,30 @@ foreach net_name {VDD VSS} {
   }
   $bterm setSigType [expr {$net_name eq "VDD" ? "POWER" : "GROUND"}]
   $bterm setIoType INOUT
-  foreach strap [rail_shapes $net $m9] {
-    foreach cross [rail_shapes $net $m8] {
-      set y [expr {([$cross yMin] + [$cross yMax]) / 2}]
-      if {$y < [$strap yMin] || $y > [$strap yMax]} {
+
+  # Columns: straps less than a pad apart
+  set straps [lsort -command {apply {{a b} { expr {[$a xMin] - [$b xMin]} }}} [rail_shapes $net $m9]]
+  set columns {}
+  foreach strap $straps {
+    if {[llength $columns] > 0 && [$strap xMin] - [[lindex $columns end end] xMax] < 2 * $half_bump} {
+      lset columns end [concat [lindex $columns end] [list $strap]]
+    } else {
+      lappend columns [list $strap]
+    }
+  }
+
+  foreach column $columns {
+    set y_min [tcl::mathfunc::max {*}[lmap strap $column { $strap yMin }]]
+    set y_max [tcl::mathfunc::min {*}[lmap strap $column { $strap yMax }]]
+    for {set y [expr {[$core yMin] + [um $first_row]}]} {$y <= $y_max} {incr y [um $bump_pitch]} {
+      if {$y < $y_min} {
         continue
       }
       set pin [odb::dbBPin_create $bterm]
-      odb::dbBox_create $pin $m9 [$strap xMin] [expr {max([$strap yMin], $y - $half_bump)}] \
-        [$strap xMax] [expr {min([$strap yMax], $y + $half_bump)}]
+      foreach strap $column {
+        odb::dbBox_create $pin $m9 [$strap xMin] [expr {max($y_min, $y - $half_bump)}] \
+          [$strap xMax] [expr {min($y_max, $y + $half_bump)}]
+      }
       $pin setPlacementStatus FIRM
     }
   }

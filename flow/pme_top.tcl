@@ -45,6 +45,13 @@ set place_density 0.65
 set routing_adjustment 0.25
 set hold_margin 10.0
 
-# Repair after global route, with no margins
-set route_slew_margin 0
-set route_setup_margin 0.0
+# Repair after global route keeps margins for what extraction adds. The first routed
+# top lost 38 ps of setup from global route to extraction, and its long nets in the
+# strip came out with half as much capacitance again, so 178 pins went over the slew
+# limit (up to 501 ps against 320 ps).
+set route_slew_margin 50
+set route_cap_margin 30
+set route_setup_margin 15.0
+# Hold buffers on long nets (an input port's, 72 fF on a BUFx2) broke the slew limit
+# after the first repair, so repair_design runs again after hold repair
+set route_repair_after_hold 1

@@ -30,9 +30,21 @@ module pme_reset_sync (
   // Held inactive in scan shift
   assign rst = second_qn & ~scan_en;
 
-  // High through the reset and from the first edge after it. It opens the
-  // always-on clock gate, which would otherwise need a flop with a constant
-  // input that synthesis folds into a tie cell.
-  assign clock_enable = first_qn | second_qn;
+  // Always-on gate enable: high through the reset and ever after. The second
+  // stage holds it through the reset and its release, and a flop that loads a
+  // constant 0 on the first edge takes over. The first stage feeds nothing but the
+  // second, since it can go metastable at release. A flop is used, and not a tie,
+  // because an enable tied high stops timing through the gate.
+  logic open_qn;
+
+  DFFASRHQNx1_ASAP7_75t_R u_open (
+    .CLK(clk),
+    .D(1'b0),
+    .SETN(1'b1),
+    .RESETN(1'b1),
+    .QN(open_qn)
+  );
+
+  assign clock_enable = second_qn | open_qn;
 
 endmodule

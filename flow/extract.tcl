@@ -1,0 +1,7 @@
+# Parasitics of the routed block, for the ECO. Extraction drops the router's patches
+# from the database, so it runs in a session of its own that writes no database.
+source [file join [file dirname [info script]] openroad.tcl]
+
+read_stage 9_route SS
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/9_route.spef

@@ -50,12 +50,22 @@ route now keeps 50% slew and 30% capacitance margin, and the clock stage builds
 clusters at most 40 um across.
 
 The hold and setup misses followed clock skew that grew from the clock stage's
-estimate to extraction. The south branches of the H-tree wound through the
-strip's south band beside the lanes' pins on M4 and M5 (``clock_strip_s_1``
-185 um of wire, its northern twin 85 um), so the south taps came 30 to 50 ps
-later than the north ones. The clock now starts on M5 and runs across on M6.
-The last hold and setup misses are left to a scripted ECO on the routed
-database.
+estimate to extraction (top flops 461 to 556 ps estimated, 472 to 678 ps
+extracted). Two causes showed in the routed tree. The south branches of the
+H-tree wound through the strip's south band beside the lanes' pins
+(``clock_strip_s_1`` 185 um of wire, its northern twin 85 um), and the tree
+builder, given the gated nets, put their first buffers beside the tap's root,
+40 um from the registers, behind an ICGx1 that then drove the long wire with
+225 ps of slew. A trial that started the clock on M5 made it worse at global
+route (registers spread 230 ps against 146 ps on M4) and was dropped. The clock
+stage now moves each gate to the centre of its registers, sizes it for them
+(ICGx2 from 16, ICGx4 from 64), and builds the gated nets' trees itself: parts
+of at most 32 registers within 30 um, each with a leaf buffer at its centre, and
+one level of BUFx12 above more than six leaves. The tree builder keeps the tap
+nets. At global route the registers then spread 136 ps, against 228 ps before,
+and hold before repair was -55.7 ps against -199.0 ps (trials on the same
+placement, estimated parasitics). The last hold and setup misses are left to a
+scripted ECO on the routed database.
 
-DRC was run on its own on the same GDS; its result is in the record of the
-second routed top.
+DRC was run on its own on the same GDS and passed in 62 minutes (73,868
+markers in 18 rules that stock blocks also break, which signoff does not judge).

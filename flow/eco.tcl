@@ -1,12 +1,12 @@
 # Timing and slew ECO on the routed block, with its extracted parasitics
 source [file join [file dirname [info script]] openroad.tcl]
 
-# Margins on extracted parasitics for what the reroute of the touched nets may add. The
-# repair sees new nets through wire load models only (EST-0027), and a trial round on the
-# first routed top with a 10 ps hold margin came out at -24.8 ps once extracted again.
+# Margins on extracted parasitics for what the reroute of the touched nets may add. With
+# a 30 ps hold margin the repair could not reach it on part of 5,017 endpoints, and its
+# tries and rollbacks left 5,828 cells renamed or moved, so the margin is the flow's own.
 set eco_slew_margin 10
 set eco_setup_margin 5.0
-set eco_hold_margin 30.0
+set eco_hold_margin $hold_margin
 
 read_stage 9_route {SS FF}
 set ::clock_tree_built 1
@@ -14,6 +14,7 @@ read_constraints
 apply_dont_use
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
 set block [ord::get_db_block]
+set db [ord::get_db]
 foreach corner {SS FF} {
   read_spef -corner $corner $build_dir/9_route.spef
 }
@@ -27,9 +28,93 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# Clock pins over 60 ps of slew: signoff's limit holds at TT, and the slow corner loaded
+# here has the larger slew, so it is held there. The driver of each net with such a pin
+# goes up a size, in two rounds at most.
+set clock_slew_limit 60.0
+set clock_sizes {
+  {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
+  {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+}
+proc larger_clock_cell {master} {
+  global clock_sizes db
+  if {![regexp {^([A-Za-z0-9]+)(_ASAP7_75t_.*)$} [$master getName] all size suffix]} {
+    return NULL
+  }
+  foreach ladder $clock_sizes {
+    set index [lsearch -exact $ladder $size]
+    if {$index >= 0 && $index < [llength $ladder] - 1} {
+      return [$db findMaster [lindex $ladder [expr {$index + 1}]]$suffix]
+    }
+  }
+  return NULL
+}
+foreach round {1 2} {
+  set drivers {}
+  foreach pin [concat [register_clock_pins $block] [lmap inst [$block getInsts] {
+    expr {[string match ICG* [[$inst getMaster] getName]] ? "[$inst getName]/CLK" : [continue]}
+  }]] {
+    set slew [get_property [get_pins $pin] slew_max]
+    if {$slew eq "" || $slew <= $clock_slew_limit} {
+      continue
+    }
+    set net [[$block findITerm $pin] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+      }
+    }
+  }
+  set resized 0
+  dict for {name inst} $drivers {
+    set larger [larger_clock_cell [$inst getMaster]]
+    if {$larger ne "NULL"} {
+      $inst swapMaster $larger
+      incr resized
+    }
+  }
+  puts "eco: clock slew round $round, [dict size $drivers] drivers over the limit, $resized resized"
+  if {$resized == 0} {
+    break
+  }
+}
+
 repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
+
+# Lane scan inputs: flat timing across both levels read their hold up to 46 ps worse at FF
+# than the lane's view does (u_lane3 scan_in[2]: 37.6 ps in the view, -8.1 ps flat), so
+# each keeps 70 ps of hold slack here, a delay buffer at a time
+set lane_scan_hold 70.0
+set delay_cell BUFx2_ASAP7_75t_R
+set scan_buffers 0
+foreach round {1 2 3 4 5 6} {
+  set added 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "pme_lane"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set name [[$iterm getMTerm] getName]
+      if {![string match scan_in* $name] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [get_pins [$inst getName]/$name]
+      if {[get_property $pin slack_min] < $lane_scan_hold} {
+        insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name eco_scan_hold_$scan_buffers \
+          -net_name eco_scan_hold_net_$scan_buffers
+        incr scan_buffers
+        incr added
+      }
+    }
+  }
+  if {$added == 0} {
+    break
+  }
+}
+puts "eco: $scan_buffers delay buffers at the lanes' scan inputs"
 
 # Only new and resized cells may move, so the routing of the rest stands
 set locked {}
@@ -41,9 +126,22 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# Resized clock cells stand FIRM and must move too, or they overlap their neighbours
+set released {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "FIRM" && [dict exists $before $name]
+      && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+    lappend released $inst
+  }
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+foreach inst $released {
+  $inst setPlacementStatus FIRM
 }
 
 set touched {}
@@ -66,7 +164,35 @@ dict for {name net} $touched {
 }
 puts "eco: [llength [$block getInsts]] cells, [dict size $touched] nets rerouted"
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $build_dir/reports/10_eco.drc.rpt -verbose 1
+
+# A pin that an added cell now crowds can lose its access point (DRT-1231), also on a net
+# that the ECO did not touch. That net's wires go too, and the router runs again.
+set attempts 0
+while 1 {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $build_dir/reports/10_eco.drc.rpt -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {![regexp {Pin (\S+) does not have access point} $log line pin] || [incr attempts] > 8} {
+    error "eco: detailed route failed: $message"
+  }
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL"} {
+    set iterm [$block findITerm [string map {\\ {}} $pin]]
+  }
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco: no net on $pin, which has no access point"
+  }
+  set net [$iterm getNet]
+  puts "eco: $pin has no access point, so [$net getName] is routed again"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -start_incremental
+  global_route -end_incremental -allow_congestion
+}
 
 filler_placement [fill_cells]
 global_connect

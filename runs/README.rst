@@ -2,35 +2,40 @@ Runs
 ====
 
 Each row is one run of our own flow (``make lane``, ``make route-trial``,
-``make top``) at the slow corner with 4 threads. Slack is in ps with ideal
+``make top``) at the slow corner with 4 threads, unless its record names another count. Slack is in ps with ideal
 clocks, 5% OCV (10% on the SRAMs), 35 ps setup uncertainty and estimated
 parasitics. The flow SDC leaves ``scan_en`` free, so the first WNS and TNS
 include paths from it and the figure in brackets leaves them out. Area is
 standard-cell area without taps, in um². Runs that decided something have a
 record of their own.
 
-========================  ===========  ===============  =================  ====  ========  ====  ======  ========================
-run                       stage        WNS              TNS                hold  overflow  area  cells   record
-========================  ===========  ===============  =================  ====  ========  ====  ======  ========================
-lane, stand-in SDC        route trial  -175.6           -824.3             12.9  3948      1709  13,002  `lane_reference_sram`_
-lane, stand-in SDC        route trial  53.3             0.0                12.9  0         1709  13,002  `lane_reference_sram`_
-lane, open SI pins        global       stopped                                                           `lane_open_scan_inputs`_
-top, lane pins off track  floorplan    stopped                                                           `lane_mirrored_pins`_
-lane                      global       -193.6 (65.4)    -13,910 (0.0)      12.1            1784  13,588
-lane                      detailed     -3.8 (62.6)      -78.5 (0.0)        12.4            1785  13,588
-lane                      route trial  -151.1 (-151.1)  -26,242 (-18,304)  12.8  0         1785  13,588  `lane_route_trial`_
-top                       global       -931.8 (172.7)   -1,196,872 (0.0)   12.1            2307  13,836
-top                       detailed     -208.2 (196.2)   -711.6 (0.0)       12.7            2317  13,925  `top_scan_enable`_
-lane, PATCH_W 8           global       81.6             0.0                12.1            2032  15,554  `patch_width`_
-lane, PATCH_W 8           detailed     78.3             0.0                12.3            2032  15,554  `patch_width`_
-lane, PATCH_W 8           route trial  -96.1            -3,886             12.9  0         2032  15,554  `patch_width`_
-top, PATCH_W 8            global       100.1            0.0                12.1            2307  13,842  `patch_width`_
-top, PATCH_W 8            detailed     100.5            0.0                12.6            2307  13,842  `patch_width`_
-lane, routed              global       71.2             0.0                10.1  0         2229  17,392  `lane_first_route`_
-lane, routed              extracted    69.3             0.0                2.2             2229  17,392  `lane_first_route`_
-top, on routed lane       clock tree   40.7             0.0                10.0            2488  15,106  `top_first_route`_
-top, on routed lane       global       13.4             0.0                -44.8 0         2770  18,804  `top_first_route`_
-========================  ===========  ===============  =================  ====  ========  ====  ======  ========================
+========================  ===========  ===============  =================  =====  ========  ====  ======  ========================
+run                       stage        WNS              TNS                hold   overflow  area  cells   record
+========================  ===========  ===============  =================  =====  ========  ====  ======  ========================
+lane, stand-in SDC        route trial  -175.6           -824.3             12.9   3948      1709  13,002  `lane_reference_sram`_
+lane, stand-in SDC        route trial  53.3             0.0                12.9   0         1709  13,002  `lane_reference_sram`_
+lane, open SI pins        global       stopped                                                            `lane_open_scan_inputs`_
+top, lane pins off track  floorplan    stopped                                                            `lane_mirrored_pins`_
+lane                      global       -193.6 (65.4)    -13,910 (0.0)      12.1             1784  13,588
+lane                      detailed     -3.8 (62.6)      -78.5 (0.0)        12.4             1785  13,588
+lane                      route trial  -151.1 (-151.1)  -26,242 (-18,304)  12.8   0         1785  13,588  `lane_route_trial`_
+top                       global       -931.8 (172.7)   -1,196,872 (0.0)   12.1             2307  13,836
+top                       detailed     -208.2 (196.2)   -711.6 (0.0)       12.7             2317  13,925  `top_scan_enable`_
+lane, PATCH_W 8           global       81.6             0.0                12.1             2032  15,554  `patch_width`_
+lane, PATCH_W 8           detailed     78.3             0.0                12.3             2032  15,554  `patch_width`_
+lane, PATCH_W 8           route trial  -96.1            -3,886             12.9   0         2032  15,554  `patch_width`_
+top, PATCH_W 8            global       100.1            0.0                12.1             2307  13,842  `patch_width`_
+top, PATCH_W 8            detailed     100.5            0.0                12.6             2307  13,842  `patch_width`_
+lane, routed              global       71.2             0.0                10.1   0         2229  17,392  `lane_first_route`_
+lane, routed              extracted    69.3             0.0                2.2              2229  17,392  `lane_first_route`_
+top, on routed lane       clock tree   40.7             0.0                10.0             2488  15,106  `top_first_route`_
+top, on routed lane       global       13.4             0.0                -44.8  0         2770  18,804  `top_first_route`_
+top, first sign-off       extracted    -24.7            -24.7              -37.8            2770  18,804  `top_first_signoff`_
+lane, floorplan trial     global       30.8             0.0                9.7    0         2361  19,059  `lane_floorplan_trial`_
+top, second route         clock tree   136.1            0.0                9.9              2423  14,872  `top_second_route`_
+top, second route         global       97.4             0.0                0.4    0         2774  18,690  `top_second_route`_
+top, second route         extracted    123.0            0.0                -0.8             2774  18,690  `top_second_route`_
+========================  ===========  ===============  =================  =====  ========  ====  ======  ========================
 
 From the routed rows on, slack is with propagated clocks; the extracted row
 uses our own extraction with the platform's rules, and hold there is the FF
@@ -68,3 +73,6 @@ macros rather than by the 53% utilization (see `lane_reference_sram`_).
 .. _lane_first_route: lane_first_route.rst
 .. _top_first_route: top_first_route.rst
 .. _top_clock_tree: top_clock_tree.rst
+.. _top_first_signoff: top_first_signoff.rst
+.. _top_second_route: top_second_route.rst
+.. _lane_floorplan_trial: lane_floorplan_trial.rst

@@ -18,3 +18,23 @@ pme_lane,setup_slack_ns,0.069325
 pme_lane,synth_cells,15324
 pme_lane,timed_endpoints,9362
 pme_lane,wire_length_um,142254
+pme_top,bench_cycles,49654
+pme_top,bench_idle_end_ns,23138.4
+pme_top,bench_idle_start_ns,2638.8
+pme_top,bench_pass_mpixel_per_s,486.04
+pme_top,bench_pass_total_mpixel_per_s,484.75
+pme_top,bench_tile_end_ns,58987.6
+pme_top,bench_tile_start_ns,594.8
+pme_top,cell_area_um2,2809.57
+pme_top,core_area_um2,85817.2
+pme_top,die_area_um2,87164.6
+pme_top,excepted_endpoints,436
+pme_top,exceptions,8
+pme_top,hold_slack_ns,0.001927
+pme_top,max_delays_ns,6.176
+pme_top,period_ns,1.176
+pme_top,power_mw,213.676
+pme_top,setup_slack_ns,0.116199
+pme_top,synth_cells,13561
+pme_top,timed_endpoints,19651
+pme_top,wire_length_um,296279

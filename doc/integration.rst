@@ -17,9 +17,11 @@ Port timing counts from the mean clock arrival at the block's registers, not
 from the ``clk`` pin. The SoC must therefore clock the registers that drive
 and receive the stream ports with that same latency relative to the ``clk``
 pin, at every corner, so that the 470 ps input and 530 ps output budgets hold.
-The latency is reported after the clock tree is built; until then the planned
-figure is 450 to 520 ps at SS. The register port is treated the same way on
-``clk_reg``.
+On the routed block the mean arrival at the 338 stream and control port
+registers is 494 ps at SS, 374 ps at TT and 305 ps at FF, with every such
+register within 27 ps of it. The register port is treated the same way on
+``clk_reg``, where the mean arrival at its 82 port registers is 120 ps at SS,
+86 ps at TT and 68 ps at FF.
 
 Resets
 ------

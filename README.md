@@ -22,8 +22,9 @@ notes in [doc/integration.rst](doc/integration.rst), our own checks in
 [doc/design_review.rst](doc/design_review.rst).
 
 **Lane signed off; top not yet.** Both levels are routed to GDS and have been
-through a whole `signoff` run. The lane passes (SIGNOFF PASS). The top passes
-every check but two, which stand in [signoff/pending](signoff/pending): the
+through a whole `signoff` run. The lane passes (SIGNOFF PASS). The top's run
+ends SIGNOFF OPEN: 28 checks pass, among them slack, DRC, LVS, crossings and
+equivalence, and two stay open in [signoff/pending](signoff/pending): the
 clock slew at TT on 18 of 3,829 register clock pins, and the static IR drop
 (4.69% against 2.0%, at the lanes' centres). The lane's 53% starting
 utilization and the clock tap spread and skew targets, which our own scripts

@@ -54,5 +54,40 @@ there, so the stage is judged on this top alone.
 Sign-off
 --------
 
-The full ``signoff run`` on this top is recorded in ``runs/signoff.csv``; its
-result is in the README.
+The ECO stage first ended with hold -4.9 ps in our own figures and 18 clock pins
+over the slew limit, so two steps were added to it, each from a report: driver
+sizing for clock pins over 60 ps at SS (64 drivers in two rounds) and delay
+buffers at the lanes' scan inputs until each keeps 70 ps of hold in the top's
+view (20 buffers), because flat timing read those inputs up to 46 ps worse at
+FF than the lane's view (-8.1 ps flat on ``u_lane3``). Resized clock cells stand
+FIRM, so the stage frees them for legalization; the first try without that left
+them overlapping their neighbours.
+
+The full ``signoff run`` on the result (``runs/signoff.csv``):
+
+===========================  ==============================================
+check                        result
+===========================  ==============================================
+slack (42 items)             pass: setup +116.2 ps, hold +1.9 ps
+drc, lvs, routing            pass (DRC 21 minutes at ``-j 6``)
+crossings, structure         pass
+electrical                   pass
+clocks                       open: 18 of 3,829 register clock pins over 60 ps
+                             at TT, worst 150.1 ps
+ir                           open: 4.69% VDD, 4.70% VSS at the lanes' centres
+all others                   pass (28 in all)
+===========================  ==============================================
+
+The first run of this build came before the pending rows and ended SIGNOFF FAIL
+on the same two checks; the second, with the rows, SIGNOFF OPEN.
+
+Our own checks on the same build: flat timing meets at every mode and corner
+(setup +69.3 ps at SS, hold +1.9 ps at FF); tap spread 34.7 ps and skew 162.4
+ps at SS against 15 and 100, insertion 583.3 ps against 595; hold buffers 9.3%
+of cell area, SLVT 3.9% of cells; idle power 3.8% of full load; IR sum with the
+lane 4.99% against 2.5%.
+
+The remaining clock-slew pins sit on two nets that need splitting at the clock
+stage (a 101 um leaf net from the tree builder and a 40 um gated net of 16
+registers), and the tap spread comes with the routed H-tree; both are for the
+next clock stage, not for the ECO.

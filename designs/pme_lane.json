@@ -51,8 +51,7 @@
   ],
   "inc": [],
   "data": [
-   "tests/cases",
-   "tb/cases"
+   "tests/cases"
   ],
   "instance": "dut.u_lane0",
   "seconds": 40,

@@ -10,18 +10,18 @@ puts "checking $database with $settings_file"
 
 # Targets from the specification's floorplan
 set targets {
-  pme_lane {utilization 0.53 tolerance 0.02 max_layer M5 aspect 1.4}
+  pme_lane {utilization 0.53 tolerance 0.02 max_layer M5 aspect 1.4 channel 7.0}
   pme_top {max_layer M7 supply_layer M9 lane_channel 12.0 strip_height 100.0 bump_pitch 50.0}
 }
 set target [dict get $targets $design]
 
-# Known misses: rows "floorplan:LEVEL:CHECK reason" in signoff/pending
+# Known misses: rows "LEVEL_CHECK reason" in signoff/pending
 set pending {}
 set pending_file [file join [file dirname [info script]] .. signoff pending]
 if {[file exists $pending_file]} {
   set channel [open $pending_file]
   foreach line [split [read $channel] "\n"] {
-    if {[regexp "^floorplan:${design}:(\\S+)\\s+(.+)$" $line -> check reason]} {
+    if {[regexp "^${design}_(\\S+)\\s+(.+)$" $line -> check reason]} {
       dict set pending $check $reason
     }
   }
@@ -85,8 +85,13 @@ if {[dict exists $target utilization]} {
     result utilization [near $start [dict get $target utilization] [dict get $target tolerance]] \
       [format "start %.3f, now %.3f, target %.2f" $start $now [dict get $target utilization]]
   }
-  set aspect [expr {double([$die dy]) / [$die dx]}]
-  result aspect [near $aspect [dict get $target aspect] 0.15] [format "%.2f, target about %.1f" $aspect [dict get $target aspect]]
+
+  # Outline: long side over short side, and the long side across
+  set aspect [expr {double(max([$die dx], [$die dy])) / min([$die dx], [$die dy])}]
+  set lying [expr {[$die dx] > [$die dy]}]
+  result aspect [expr {$lying && [near $aspect [dict get $target aspect] 0.15]}] \
+    [format "%.2f, %s, target about %.1f wider than tall" $aspect \
+      [expr {$lying ? "wider than tall" : "taller than wide"}] [dict get $target aspect]]
 } else {
   result utilization 1 [format "%.3f of the free strip area (no target)" $now]
 }
@@ -123,13 +128,15 @@ result halos [expr {[llength $missing] == 0 && $intruders == 0}] \
 set turned [lmap inst $macros { expr {[$inst getOrient] in {R0 MY MX R180} ? [continue] : [$inst getName]} }]
 result orientation [expr {[llength $turned] == 0}] "turned: [expr {[llength $turned] ? $turned : {none}}]"
 
-# Facing pairs: in each row of equal SRAMs, pins east then west across a channel
-proc facing_pairs {insts channel} {
+# Facing pairs: in each row of equal SRAMs, pins east then west across a channel.
+# Gives the errors and the channel widths.
+proc facing_pairs {insts} {
   set rows {}
   foreach inst $insts {
     dict lappend rows [[$inst getBBox] yMin] $inst
   }
   set errors {}
+  set gaps {}
   dict for {y row} $rows {
     set row [lsort -command {apply {{a b} { expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]} }}} $row]
     if {[llength $row] % 2} {
@@ -138,31 +145,71 @@ proc facing_pairs {insts channel} {
     }
     foreach {west east} $row {
       set gap [dbu_um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
-      if {[pin_side $west] ne "east" || [pin_side $east] ne "west" || ![near $gap $channel 0.5]} {
+      lappend gaps $gap
+      if {[pin_side $west] ne "east" || [pin_side $east] ne "west"} {
         lappend errors "[$west getName] ([pin_side $west]) and [$east getName] ([pin_side $east]) [format %.2f $gap] um apart"
       }
     }
   }
-  return $errors
+  return [list $errors $gaps]
+}
+
+proc span {values} {
+  if {[llength $values] == 0} {
+    return "none"
+  }
+  return [format "%.2f to %.2f um" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
 set pin_failures {}
 set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
 if {$design eq "pme_lane"} {
   set windows [lmap inst $macros { expr {[[$inst getMaster] getName] eq "fakeram_256x64" ? $inst : [continue]} }]
-  set errors [facing_pairs $windows $pin_channel]
-  result window_pairs [expr {[llength $windows] == 8 && [llength $errors] == 0}] \
-    "[llength $windows] window SRAMs, [expr {[llength $errors] ? [join $errors {; }] : {two facing pairs a row}}]"
+  lassign [facing_pairs $windows] errors gaps
+  set least [dict get $target channel]
+  set equal [expr {[llength $gaps] == 4 && [tcl::mathfunc::max {*}$gaps] - [tcl::mathfunc::min {*}$gaps] <= 0.5}]
+  set wide [expr {[llength $gaps] > 0 && [tcl::mathfunc::min {*}$gaps] >= $least - 1e-3}]
+  result window_pairs [expr {[llength $windows] == 8 && [llength $errors] == 0 && $equal && $wide}] \
+    [format "%d window SRAMs, %s, channels %s, equal within 0.5 and at least %.0f um" [llength $windows] \
+      [expr {[llength $errors] ? [join $errors {; }] : {two facing pairs a row}}] [span $gaps] $least]
 
-  # Window block at the north end, reference SRAM south of it, its pins toward the core centre
+  # Reference SRAM in the north row beside the windows, pins west onto a channel of its own
   set top_edge [dbu_um [$core yMax]]
   set north [lmap inst $windows { expr {$top_edge - [dbu_um [[$inst getBBox] yMax]] < 1.0 ? $inst : [continue]} }]
-  set reference [lindex [lmap inst $macros { expr {[[$inst getMaster] getName] eq "fakeram7_64x256" ? $inst : [continue]} }] 0]
-  set window_bottom [tcl::mathfunc::min {*}[lmap inst $windows { [$inst getBBox] yMin }]]
-  set side [pin_side $reference]
-  set toward [expr {[lindex [center $reference] 0] > [dbu_um [$core xMin]] + [dbu_um [$core dx]] / 2 ? "west" : "east"}]
-  result reference [expr {[llength $north] == 4 && [[$reference getBBox] yMax] < $window_bottom && $side eq $toward}] \
-    "[llength $north] window SRAMs on the north edge, reference below them with pins $side (core centre $toward)"
+  set references [lmap inst $macros { expr {[[$inst getMaster] getName] eq "fakeram7_64x256" ? $inst : [continue]} }]
+  if {[llength $references] != 1} {
+    result reference 0 "[llength $references] reference SRAMs, [llength $north] window SRAMs on the north edge"
+  } else {
+    set reference [lindex $references 0]
+    set box [$reference getBBox]
+    set side [pin_side $reference]
+    set below_top [expr {$top_edge - [dbu_um [$box yMax]]}]
+
+    # Clear width west of it at its height, to the next macro or the core edge
+    set clear [dbu_um [expr {[$box xMin] - [$core xMin]}]]
+    set neighbour "the core edge"
+    foreach inst $macros {
+      set other [$inst getBBox]
+      if {$inst eq $reference || [$other yMin] >= [$box yMax] || [$other yMax] <= [$box yMin] || [$other xMin] >= [$box xMin]} {
+        continue
+      }
+      set gap [dbu_um [expr {[$box xMin] - [$other xMax]}]]
+      if {$gap < $clear} {
+        set clear $gap
+        set neighbour [$inst getName]
+      }
+    }
+
+    # Paired: the reference SRAM east of every window; split: between the pairs
+    set west_of [llength [lmap inst $windows { expr {[[$inst getBBox] xMax] <= [$box xMin] ? $inst : [continue]} }]]
+    set arrangement [expr {$west_of == 8 ? "paired" : $west_of == 4 ? "split" : "$west_of window SRAMs west of it"}]
+    if {$below_top >= 1.0} {
+      set arrangement "not in the macro row"
+    }
+    result reference [expr {[llength $north] == 4 && $below_top < 1.0 && $side eq "west" && $clear >= $least - 1e-3}] \
+      [format "%d window SRAMs on the north edge, reference %.2f um below the core top with pins %s, %.2f um clear west of it to %s (at least %.0f), %s" \
+        [llength $north] $below_top $side $clear $neighbour $least $arrangement]
+  }
 
   # Every signal pin on the south edge
   foreach bterm [$block getBTerms] {
@@ -197,16 +244,34 @@ if {$design eq "pme_lane"} {
   result lanes [expr {[dict size $lanes] == 4 && [llength $errors] == 0}] \
     "[dict size $lanes] lanes, [expr {[llength $errors] ? [join $errors {; }] : {NW R0, NE MY, SE R180, SW MX, pins toward the strip}}]"
 
-  # Channels and strip between the lanes
-  set lane0 [[dict get $lanes 0] getBBox]
-  set lane1 [[dict get $lanes 1] getBBox]
-  set lane3 [[dict get $lanes 3] getBBox]
-  set channel [dbu_um [expr {[$lane1 xMin] - [$lane0 xMax]}]]
-  set strip_bottom [$lane3 yMax]
-  set strip_top [$lane0 yMin]
+  # Channels between west and east lanes in each row, and the strip between the rows
+  set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+  set rows {north {} south {}}
+  foreach inst [dict values $lanes] {
+    dict lappend rows [expr {[lindex [center $inst] 1] > [dbu_um $middle] ? "north" : "south"}] [$inst getBBox]
+  }
+  set channels {}
+  dict for {row boxes} $rows {
+    if {[llength $boxes] == 2} {
+      lassign [lsort -command {apply {{a b} { expr {[$a xMin] - [$b xMin]} }}} $boxes] west east
+      lappend channels [dbu_um [expr {[$east xMin] - [$west xMax]}]]
+    }
+  }
+  result channels [expr {[llength $channels] == 2 && [tcl::mathfunc::max {*}$channels] <= [dict get $target lane_channel]}] \
+    [format "%s between west and east lanes, at most %.0f" [span $channels] [dict get $target lane_channel]]
+
+  set north_boxes [dict get $rows north]
+  set south_boxes [dict get $rows south]
+  if {[llength $north_boxes] && [llength $south_boxes]} {
+    set strip_top [tcl::mathfunc::min {*}[lmap box $north_boxes { $box yMin }]]
+    set strip_bottom [tcl::mathfunc::max {*}[lmap box $south_boxes { $box yMax }]]
+  } else {
+    set strip_top $middle
+    set strip_bottom $middle
+  }
   set strip [dbu_um [expr {$strip_top - $strip_bottom}]]
-  result channels [expr {$channel <= [dict get $target lane_channel]}] [format "%.2f um between lanes, at most %.0f" $channel [dict get $target lane_channel]]
-  result strip [near $strip [dict get $target strip_height] 10] [format "%.2f um, about %.0f" $strip [dict get $target strip_height]]
+  result strip [near $strip [dict get $target strip_height] 10] \
+    [format "%.2f um between %d north and %d south lanes, about %.0f" $strip [llength $north_boxes] [llength $south_boxes] [dict get $target strip_height]]
 
   # Mirror symmetry of every macro about both axes
   set asymmetric {}
@@ -229,10 +294,18 @@ if {$design eq "pme_lane"} {
 
   # Field SRAMs in one row within the strip, in facing pairs
   set fields [lmap inst $macros { expr {[[$inst getMaster] getName] eq "fakeram7_256x256" ? $inst : [continue]} }]
-  set errors [facing_pairs $fields $field_channel]
+  lassign [facing_pairs $fields] errors gaps
+  foreach gap $gaps {
+    if {![near $gap $field_channel 0.5]} {
+      lappend errors [format "a channel of %.2f um" $gap]
+    }
+  }
+  set field_rows [llength [lsort -unique [lmap inst $fields { [$inst getBBox] yMin }]]]
   set inside [llength [lmap inst $fields { expr {[[$inst getBBox] yMin] > $strip_bottom && [[$inst getBBox] yMax] < $strip_top ? $inst : [continue]} }]]
-  result field_pairs [expr {[llength $fields] == 4 && $inside == 4 && [llength $errors] == 0}] \
-    "[llength $fields] field SRAMs, $inside in the strip, [expr {[llength $errors] ? [join $errors {; }] : {two facing pairs}}]"
+  result field_pairs [expr {[llength $fields] == 4 && $field_rows == 1 && $inside == 4 && [llength $errors] == 0}] \
+    [format "%d field SRAMs in %s, %d in the strip, %s, channels %s, about %.1f" [llength $fields] \
+      [expr {$field_rows == 1 ? "one row" : "$field_rows rows"}] $inside \
+      [expr {[llength $errors] ? [join $errors {; }] : {two facing pairs}}] [span $gaps] $field_channel]
 
   # Ports west and east within the strip
   set sides {}

@@ -29,3 +29,11 @@ name = "*"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline at the specification's 53% starting utilization (standard cells with taps over the core
+# outside macros and halos): 2,059 um2 of cells at start, 7,174 um2 of SRAM and about 1,280 um2 of
+# halos give a core of about 12,340 um2, 1.4:1, and a die of about 133 x 96 um (12,770 um2); the
+# bound allows about 4% more cells for the channel datapath
+[[goal]]
+figure = "die_area_um2"
+max = 13000

@@ -7,6 +7,11 @@ synth = "build/pme_lane/1_synth.v"
 odb = "build/pme_lane/final.odb"
 gds = "build/pme_lane/final.gds"
 
+# The committed timing views that the top is built on
+[[rebuilt]]
+committed = "views/pme_lane_*.lib"
+built = "build/pme_lane/views/pme_lane_*.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pme_lane.sdc"]
@@ -26,14 +31,10 @@ model = ["models/fakeram7_64x256.sv"]
 [[macro]]
 name = "fakeram7_256x256"
 
-# Lane port budgets: strip registers beside the lane's pin edge (see the constraints document)
-[[timing.port]]
-name = "*"
-input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.4]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 23.0
+# Lane port budgets. The first entry whose name and mode match binds, so the scan ports
+# come before the catch-all.
 
+# Scan, passed through the strip from and to the top's pins
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
@@ -47,6 +48,14 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 2.3]
 output_ns = [0.0, 2.55]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 23.0
+
+# Every other port: strip registers beside the lane's pin edge (see the constraints document)
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 23.0
 

@@ -73,3 +73,9 @@ min = 485.5
 [[goal]]
 figure = "bench_pass_total_mpixel_per_s"
 min = 484.0
+
+# Outline from the lanes at 53%: four lane dies of at most 13,000 um2 (about 135 x 96 um) around a
+# strip as tall as the field SRAMs need (about 104 um with its channels), plain channels at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 82100

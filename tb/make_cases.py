@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the testbench's own cases into tb/cases, with the reference model."""
+"""Writes the testbench's own cases into tests/cases, with the reference model."""
 
 import argparse
 import pathlib
@@ -13,7 +13,7 @@ sys.path.insert(0, str(MODEL))
 import gen_cases  # noqa: E402
 import pme_model as pme  # noqa: E402
 
-CASE_DIRECTORY = pathlib.Path(__file__).resolve().parent / "cases"
+CASE_DIRECTORY = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 
 
 def limits_content(random):

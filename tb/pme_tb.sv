@@ -597,10 +597,7 @@ module pme_tb;
   // Cases
   //--------------------------------------------------------------------------
 
-  // The model's cases, and the few that the bench keeps for itself
   function automatic string case_prefix(input string name);
-    if (name == "limits")
-      return {"tb/cases/", name};
     return {"tests/cases/", name};
   endfunction
 

@@ -146,5 +146,5 @@ threads the top took about 11 minutes of global route, 17 of detailed route and
 
 Other targets: `make lane` and `make top` (through detailed placement),
 `make route-trial`, `make check`, `make images`, `make coverage`.
-`python3 model/gen_cases.py` rewrites the cases in `tests/cases/`, and
-`python3 tb/make_cases.py` the limits case in `tb/cases/`.
+`python3 model/gen_cases.py` rewrites the model's cases in `tests/cases/`, and
+`python3 tb/make_cases.py` the bench's limits case beside them.

@@ -7,7 +7,8 @@ set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_la
 set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
 
 utl::teeStringBegin
-global_route -allow_congestion -congestion_iterations 50 \
+set iterations [expr {[info exists ::env(CONGESTION_ITERATIONS)] ? $::env(CONGESTION_ITERATIONS) : 50}]
+global_route -allow_congestion -congestion_iterations $iterations \
   -congestion_report_file $build_dir/reports/congestion.rpt -verbose
 set log [utl::teeStringEnd]
 

@@ -35,6 +35,10 @@ lane, floorplan trial     global       30.8             0.0                9.7  
 top, second route         clock tree   136.1            0.0                9.9              2423  14,872  `top_second_route`_
 top, second route         global       97.4             0.0                0.4    0         2774  18,690  `top_second_route`_
 top, second route         extracted    123.0            0.0                -0.8             2774  18,690  `top_second_route`_
+lane, lying paired        clock tree   11.2             0.0                10.0             2273  17,798  `lane_lying_trial`_
+lane, lying paired        route trial  -28.6            -119.5             -8.6   18,743    2088  15,896  `lane_lying_trial`_
+lane, lying split         clock tree   -3.3             -3.3               9.8              2300  18,097  `lane_lying_trial`_
+lane, lying split         route trial  -52.1            -373.1             -9.6   15,379    2084  15,772  `lane_lying_trial`_
 ========================  ===========  ===============  =================  =====  ========  ====  ======  ========================
 
 From the routed rows on, slack is with propagated clocks; the extracted row
@@ -76,3 +80,4 @@ macros rather than by the 53% utilization (see `lane_reference_sram`_).
 .. _top_first_signoff: top_first_signoff.rst
 .. _top_second_route: top_second_route.rst
 .. _lane_floorplan_trial: lane_floorplan_trial.rst
+.. _lane_lying_trial: lane_lying_trial.rst

@@ -115,10 +115,11 @@ Lane port budgets
 The lane's limits give only its clock, so its port budgets are ours. They
 must hold in all four placements with one SDC, and they split each path
 between a strip register and a lane boundary register into the top's share
-(the port delay) and the lane's share (the rest of the cycle). A lane is
+(the port delay) and the lane's share (the rest of the cycle). The plan's lane was
 about 95 x 133 um with its pins in the middle of the short edge that faces
-the strip. The registers on the other side sit in the strip next to that
-edge, 60 to 110 um of wire away. We size for 130 um, which leaves 20 um for
+the strip, and the registers on the other side in the strip next to that
+edge, 60 to 110 um of wire away. The routed lane is larger, with its pins
+toward one corner of that edge (see the section on the four placements). We size for 130 um, which leaves 20 um for
 detours.
 
 The figures below were timed in OpenSTA at SS with RVT cells, a 60 ps clock
@@ -281,3 +282,135 @@ the ``shift`` sign-off mode plain OpenSTA passes no clock edge through an ICG
 whose ``SE`` is held at 1, so the registers behind the gates are untimed
 there, while signoff times them. ``signoff run --early`` on the same
 netlists passed ``sdc``, ``constrained`` and ``exceptions`` at both levels.
+
+Lane budgets in the four placements
+-----------------------------------
+
+The four lanes are one hardened block, placed four ways. The lane's SDC
+names only the lane's own ports and its own clock, so it cannot tell the
+placements apart, and one SDC serves all four as long as three things hold in
+each placement. The lane's own timing must be the same, the wire from each
+lane pin to its strip register must stay within the length that the top's
+share was sized for, and the strip registers must be clocked within the skew
+allowance of the lane's mean clock arrival.
+
+========  ===========  ========  ====================  ======================
+instance  orientation  quadrant  pin edge              pins along the strip
+                                                       (die x, um)
+========  ===========  ========  ====================  ======================
+u_lane0   R0           NW        top of the strip      3 to 64
+u_lane1   MY           NE        top of the strip      145 to 206
+u_lane2   R180         SE        bottom of the strip   145 to 206
+u_lane3   MX           SW        bottom of the strip   3 to 64
+========  ===========  ========  ====================  ======================
+
+Orientation
+~~~~~~~~~~~
+
+R0, MY, MX and R180 keep every routing layer's preferred direction. Mirroring
+or turning the lane by 180 degrees moves its cells and wires but keeps their
+lengths, layers and neighbours, so the lane's extracted parasitics, its
+Liberty views and its sign-off hold in every one of them. A quarter turn
+would swap horizontal and vertical layers and would need its own extraction
+and views, and the floorplan uses none.
+
+Geometry
+~~~~~~~~
+
+The routed lane is 101.3 x 156.3 um. All its signal pins lie on one short
+edge, 2 to 63 um from one corner, and the floorplan turns that edge toward
+the strip in every placement. R0 and MY put it on the top side of the strip,
+MX and R180 on the bottom side, 102 um across. Mirroring in x takes the pins
+of u_lane1 and u_lane2 to the outer half of their edge, so the lanes' pins
+sit in two groups near the die's west and east edges and none near the middle.
+
+The four placements are mirror images of one another across the die's two
+centre lines, and so are the wires to the strip if the strip registers are
+placed the same way. A register that serves one lane belongs next to that
+lane's pins. A register that feeds all four (``fill_*``, ``ctl_en``,
+``ctl_reverse``, ``ctl_pass``, ``ctl_key`` and ``rst``) belongs on the die's
+vertical centre line. From there every lane pin is 40 to 101 um away along the
+strip and 51 um across it, about 150 um in all, which is the broadcast
+register's wire in the top's share above (50 um of trunk and 100 um to each
+lane). Off the centre line, the lanes on the far side get more wire than the
+budget has room for.
+
+The placement distances in the routed build of commit 139a2a6 are below
+(Manhattan distance, register origin to lane pin, median and largest, in um).
+The placer put the broadcast registers in the west half of the strip, so the
+east lanes are fed over about 200 um, twice the planned length.
+
+========  ==============  ===============  ==============
+lane      own register,   broadcast        lane output to
+          input           register         own register
+========  ==============  ===============  ==============
+u_lane0   17, 58          85, 111          21, 67
+u_lane1   9, 22           183, 231         42, 72
+u_lane2   6, 98           200, 231         5, 106
+u_lane3   17, 60          105, 121         11, 96
+========  ==============  ===============  ==============
+
+Clock latency
+~~~~~~~~~~~~~
+
+Both sides of a strip path are clocked from the top's H-tree, the strip
+registers at the strip taps and the lane registers through the lane's own tree
+below its ``clk`` pin. The lane's budgets count from the mean arrival at the
+lane's flops, which is the arrival at the lane's clock pin plus the lane's own
+insertion delay. A strip register that is clocked later than that mean takes
+time from the top's share of an input and gives it to the top's share of an
+output, and the reverse holds for one clocked earlier. The 30 ps skew
+allowance covers the difference.
+
+In the routed build of commit 139a2a6 at SS, the four lane pins are reached
+287 to 311 ps after the ``clk`` pin, and each lane's own tree adds the same
+213 ps in every placement. The lanes' mean arrivals are 500 to 524 ps against
+494 ps for the top's flops, so the lane side is 6 to 30 ps late, and u_lane3
+uses the whole allowance. The difference comes from the top's tree, whose
+taps and lane pins spread over 34.7 ps against a target of 15 ps (Checks
+beyond sign-off, Clock tree), and not from the lanes' orientation.
+
+The lane's SDC counts from the lane's own clock pin with none of the top's
+tree in view, so the 5% derate on the top's tree up to that pin is part of the
+top's share, within its 30 ps of OCV. In the flat timing it is half the gap
+between the late and early arrival at the lane's first clock load, 19 to 20
+ps at SS and 12 to 13 ps at FF.
+
+Checking the split
+~~~~~~~~~~~~~~~~~~
+
+``make boundary-timing`` times the top's routed netlist with the lane's
+netlist under all four lanes, as the flat timing does, in one session for each
+mode and corner. It splits every path between a strip register and a lane
+register where the path meets the lane's own cell on the port net: the first
+cell inside the lane on an input, the lane's driver on an output. The lane side
+is held to the budget point that the lane's SDC gives the port, counted from
+the lane's mean flop arrival. The lane's capture is taken early for setup and
+late for hold, and its launch the other way round, by the derate at its clock
+pin. The top side has the rest, so the two sides add up to the slack through
+that pin.
+
+================  ===================================  ==================================
+port              lane side                            top side
+================  ===================================  ==================================
+input, setup      required time at the lane's cell     arrival at the lane's cell no later
+                  no earlier than mean - ocv + 400     than mean - ocv + 400
+input, hold       hold requirement at the lane's cell  arrival no earlier than
+                  no later than mean + ocv + 0         mean + ocv + 0
+output, setup     arrival at the lane's driver no      required time at the driver no
+                  later than mean + ocv + period - 35  earlier than that point
+                  - 400
+output, hold      arrival no earlier than              hold requirement no later than
+                  mean - ocv + 50 + 8                  that point
+================  ===================================  ==================================
+
+The scan ports are split in the same way against their own budgets (770 and
+830 ps in ``func``, 2300 and 2550 ps in ``shift``, and 0 for hold). Each
+handoff is reported in two legs, lane k's ``win_*`` into the handoff registers
+and the handoff registers into lane k + 1's ``nbr_offset``. The registers are
+found as the drivers of the next lane's ``nbr_offset`` pins and must be the
+top's ``handoff_offset`` registers. On the first leg the top side is taken on
+the paths into the handoff registers alone, because ``win_offset`` also feeds
+the strip's ``lane_offset_q``. The budgets hold in a placement when every
+lane side and every top side is at least 0. A set with no path, a lane with
+no timed pin or a lane that is not placed stops the run.

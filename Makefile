@@ -313,8 +313,10 @@ physical-targets: $(LANE)/final.odb $(TOP)/final.odb scripts/physical_targets.tc
 idle-power: $(TOP)/final.odb $(LANE)/views/pme_lane_TT.lib scripts/idle_power.py scripts/idle_power.tcl tb/pme_tb.sv
 	python3 scripts/idle_power.py --threads $(THREADS) --work $(CHECKS)/idle_power
 
-ir-sum:
-	python3 scripts/ir_sum.py --figures $(CHECKS)/ir_sum.figures
+ir-sum: ir-spread
+	python3 scripts/ir_sum.py --lane $(SIGNOFF_OUT)/pme_lane/report.json --figures $(CHECKS)/ir_sum.figures
+
+include flow/boundary.mk
 
 # Full sign-off: both levels to GDS, the lane first, then signoff and our own checks.
 # Failures are reported at the end, so one miss does not hide the others.
@@ -338,7 +340,13 @@ signoff-top: $(TOP)/final.gds lane-views
 own-checks: $(OWN_CHECKS)
 
 # Layout pictures
-images: doc/images/pme_lane_placed.png doc/images/pme_top_placed.png doc/images/pme_lane_routed.png doc/images/pme_top_routed.png
+images: doc/images/pme_lane_placed.png doc/images/pme_top_placed.png doc/images/pme_lane_routed.png \
+  doc/images/pme_top_routed.png doc/images/pme_top_htree.png
+
+doc/images/pme_top_htree.png: export STAGE = final
+doc/images/pme_top_htree.png: export VIEW = tree
+doc/images/pme_top_htree.png: $(TOP)/final.odb flow/image.tcl flow/image.py
+	$(call openroad,pme_top,image)
 
 doc/images/%_placed.png: $(BUILD)/%/6_dplace.odb flow/image.tcl flow/image.py
 	$(call openroad,$*,image)
@@ -359,3 +367,7 @@ clean-lane:
 
 clean-top:
 	rm -rf $(TOP)
+
+# Hand-off folder, our own IR spread and the lanes' boundary timing
+include flow/handoff.mk
+include flow/ir.mk

@@ -160,3 +160,73 @@ Findings R14 to R17 came from a second review of the plan and from working
 out the lane's reference memory. The plan was also checked and found sound on
 window banking for every start column and patch width, field capacity, the
 hash in five of seven cycles, and the pin counts on the lane edge.
+
+The floorplan was revised after the first full pass, when the lane came out
+at 15,300 cells and a standing lane at 53% could not hold its macros. The
+revision lays the lane along the strip with every macro in one row. Findings
+R18 to R22 came from reading that revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R18
+     - serious
+     - Pixel 0 of a row follows pixel 191 of the lane's previous row with no
+       gap, and its patch shares no column with the last one. A patch that
+       gains one column a slot needs 8 slots to refill, so 16 waits a pass
+       bring the rate to about 465 Mpixel/s.
+     - A patch register that shifts a column a slot gets a second register,
+       loaded during the row's last slots and swapped in at the boundary.
+       The lane already builds each patch in a register of its own and
+       loads a row's first patch whole from the reference SRAM, so no change
+       was needed.
+     - Run ``workload``: 486.04 and 484.75 Mpixel/s on the present RTL and
+       on the channel RTL of the lying-lane trial.
+   * - R19
+     - serious
+     - A channel holds row phases 0 and 1 only, but the patch row that a
+       phase carries changes with each candidate's first row, so keeping two
+       reference rows a channel forces 256 nets of aligned data between
+       the channels every cycle.
+     - A channel that forms differences holds all four reference rows. In
+       the trial the rotation moved from the target side to the reference
+       side of the difference stage instead, so that the align register
+       holds each channel's own phases.
+     - Lane global route of both lying floorplans
+       (``runs/lane_lying_trial.rst``): 459 to 827 nets cross between a
+       channel and the rest, and both overflow.
+   * - R20
+     - serious
+     - Four window columns and the reference SRAM are 100.1 um of a 131.4 um
+       core, which leaves too little for two 12 um channels and the
+       reference SRAM's pins.
+     - Channels of about 9 um, one for the reference SRAM, and goals of
+       13,000 and 82,100 um2 on the dies.
+     - The lying-lane trial (channels 9.9 and 10.0 um, dies 13,028 and
+       13,106 um2, neither routes), and ``goals`` at both levels, open with
+       the standing lane (15,837 and 87,172 um2).
+   * - R21
+     - serious
+     - Skew was 162 ps with a 70 ps SRAM lead and 35 ps of tap spread, so
+       about 57 ps came from below the taps.
+     - A budget of 50 ps of SRAM lead, 30 ps below the taps and 15 ps
+       between the taps, a trim step after extraction that reaches below
+       the taps.
+     - ``make clock-targets`` on the routed top at SS, TT and FF, which now
+       reports each part, and the trim step ``flow/clock_trim.tcl``.
+   * - R22
+     - serious
+     - The IR split assumed about 26 mW a lane, and the lane measures
+       45.8 mW, so the same mesh would read about 3.1% at the top with the
+       lane's current on its straps.
+     - The top's mesh and bumps are sized for 45.8 mW lanes; 50 um between
+       a rail's bumps is a ceiling.
+     - ``signoff`` ir (open as a ``tool:`` row, since it takes each lane at
+       one node) and our ``make ir-spread`` and ``make ir-sum`` with the
+       lane's current along its straps (``runs/top_ir_spread.rst``).

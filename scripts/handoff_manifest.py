@@ -240,6 +240,8 @@ def covered(args):
         report = json.load(file)
     print(f"run: {args.report}, signoff {report.get('version')}, design {report.get('name')}, "
           f"verdict {report.get('verdict')}, written {utc(args.report)}, sha256 {sha256(args.report)}")
+    print(f"check {args.check} of signoff compares each committed Liberty with one rebuilt from the routed level; "
+          "its agreement with the level's own timing is the liberty-check report")
 
     problems = []
     differ = run_inputs(report, args.build, os.path.abspath(args.root))
@@ -295,7 +297,7 @@ def main():
     command.add_argument("--levels", nargs="+", default=["pme_lane", "pme_top"])
     command.set_defaults(run=runs)
 
-    command = commands.add_parser("covered", help="the sign-off run and check that cover a level's Liberty")
+    command = commands.add_parser("covered", help="the sign-off run and check that compare a level's Liberty with a rebuilt one")
     command.add_argument("--report", required=True)
     command.add_argument("--check", default="rebuilt")
     command.add_argument("--build", required=True)

@@ -1,0 +1,175 @@
+Clock tree
+==========
+
+The top's clock runs from the ``clk`` pin on the west edge to a cluster of six
+clock gates at the die centre, one for each branch: ``always`` and ``strip`` for
+the strip's own registers and ``lane0`` to ``lane3`` for the four lanes. From the
+cluster an H-tree carries each branch to its leaves. A lane branch ends at its
+lane's clock pin, and the lane's own tree (built in the lane and fixed in its
+views) takes over there. The ``always`` and ``strip`` branches end at four taps
+each, one a quadrant, and the strip's registers hang below the taps on local
+trees. ``flow/cts_top.tcl`` builds all of it on the placed top
+(``6_dplace.odb``) and writes ``7_cts.odb``.
+
+The tree is balanced at two levels. The H-tree gives every leaf the same wire
+length and the same buffers, so the lane pins and the taps see the clock at
+nearly the same time. Below each tap, the local tree is padded so that the
+strip's registers see the clock the lane's own latency after their tap, the
+same delay as the lanes' registers behind their pins. The SRAMs are then
+hung about 50 ps ahead of the registers that drive them.
+
+What the script looks up
+------------------------
+
+==========================  ===================================================
+object                      how it is found
+==========================  ===================================================
+branch gates                ICG cells whose name holds ``u_gate_BRANCH.``; the
+                            script stops unless they are exactly ``always``,
+                            ``strip`` and ``lane0`` to ``lane3``
+lane clock pins             the clock pin of each ``pme_lane`` instance, which
+                            must be driven by its own lane gate, one lane to a
+                            quadrant
+clock source                the net on the ``always`` gate's CLK pin, and the
+                            port on it
+lane latency                the lane's ``reports/clock_latency.txt`` at SS
+                            (``LANE_LATENCY`` in ps stands in while that file
+                            does not exist)
+lane pin load               the pin capacitance in the lane's SS Liberty view
+free sites                  the rows, less every fixed cell
+==========================  ===================================================
+
+What it builds
+--------------
+
+The six gates are placed at the die centre, the lane gates offset towards
+their quadrants. A trunk of ``BUFx12`` buffers, one every 50 um, runs from the
+clock pin along the pin's row and down the column beside the cluster, and a
+root buffer (``clock_root``) drives the six gates.
+
+Each lane leaf is routed from the centre up or down to the row that its last
+buffer takes, along that row, and to the pin. The longest of the four sets
+the leaf length for the whole tree. The strip taps are mirrored about the
+centre and routed up the centre line, out along the same rows, and back
+towards the centre line far enough to make up the same length. The script
+stops if a tap cannot be fitted to that length.
+
+Buffers are placed at equal steps of at most 45 um along each leaf route, and
+routes of one branch share a buffer where they coincide. A buffer that feeds
+two others is a ``BUFx24``, so every step drives about the same load for its
+size. The rest are ``BUFx12``, except that the last buffer of a lane branch
+becomes a ``BUFx24`` where the lane view gives its clock pin more than 20
+times a ``BUFx12`` input (as the view of an untreed lane does). All H-tree
+buffers are LVT. The names follow the quadrants below each
+buffer:
+
+=================================  =============================================
+name                               meaning
+=================================  =============================================
+``clock_trunk_N_buf``              trunk buffer N from the clock pin
+``clock_BRANCH_LABEL_STEP_buf``    H-tree buffer at a step, LABEL being ``all``,
+                                   ``n`` or ``s``, or a quadrant (for example
+                                   ``clock_strip_s_1_buf`` feeds
+                                   ``clock_strip_sw_2_buf`` and
+                                   ``clock_strip_se_2_buf``)
+``clock_tap_BRANCH_QUADRANT``      net of a strip tap, for example
+                                   ``clock_tap_always_sw``
+``clock_laneN``                    net on a lane's clock pin
+``clock_pad_BRANCH_QUADRANT_N``    pad buffer below a tap
+``clock_sram_N``                   buffer in front of an SRAM clock pin
+``clock_leaf_T_N``,                local tree buffers of gated net T
+``clock_branch_T_N``
+=================================  =============================================
+
+Every register on the ``always`` and ``strip`` gates moves to the nearest tap
+of its branch. The clock gates from synthesis move to the centre of what they
+clock and are sized by their load (``ICGx1``, ``ICGx2`` from 16 loads,
+``ICGx4`` from 64). A gated net with more than 32 sinks gets a tree of its own:
+its sinks are halved along the longer side until each part holds at most 32
+within 30 um, each part gets a ``BUFx8`` at its centre, and more than six such
+buffers get a level of ``BUFx12`` above them. OpenROAD's tree builder then
+builds the tap nets, the other gated nets and the ``clk_reg`` net, with
+``BUFx4`` to ``BUFx12``, clusters of 30 sinks at most 40 um across, and no
+dummy loads. Buffers that drive registers alone are moved back to the centre
+of their registers, and every tree cell is fixed after legalization.
+
+How it balances
+---------------
+
+Arrivals in the script are the late rising edge at SS on placement
+parasitics, the same as in the top's clock report. The builder finds no timing
+path to the registers behind the gates, so it adds almost no delay, and the
+groups below each tap are balanced by the script instead. A group is one
+gate, or the registers and register-only subtrees on one net. For each tap:
+
+#. A group more than 15 ps earlier than the mean of the tap's registers gets
+   ``BUFx4`` pad buffers in front of it until it reaches that mean (20 at
+   most). The last pad takes the size from ``BUFx2`` to ``BUFx6f`` that comes
+   closest.
+#. A gate more than 15 ps later than the mean is moved to the net of the
+   tap's tree (pad nets left out) that narrows the spread of the group means
+   most. The 12 nets whose estimated arrival is nearest the target are tried,
+   each with the tree's timing updated.
+#. Pads at the tap then raise the mean local insertion (a register's arrival
+   less the tap's) to the lane's latency.
+
+Each SRAM clock pin then gets a ``BUFx8`` of its own beside the pin. The buffer
+is hung on the net of the nearest tap's tree that puts the SRAM's clock 50 ps
+ahead of the mean arrival at the registers that drive its inputs, with any
+slew over 60 ps at the pin counted against the choice.
+
+Last, the constraints are read again (the port budgets follow the built tree),
+setup and hold are repaired with the flow's hold margin, and the cells are
+legalized.
+
+Running it alone
+----------------
+
+The make target runs the stage with its inputs up to date:
+
+.. code-block:: sh
+
+   make build/pme_top/7_cts.odb
+
+To run the script by hand on another database, put that database in a
+scratch build folder as ``6_dplace.odb``, next to a ``pme_lane`` folder with
+the lane's ``views/`` (LEF and the SS Liberty view) and
+``reports/clock_latency.txt``:
+
+.. code-block:: sh
+
+   DESIGN=pme_top BUILD_DIR=/scratch/pme_top \
+     openroad -threads 4 -no_init -exit flow/cts_top.tcl
+
+Without ``clock_latency.txt``, ``LANE_LATENCY=250`` (ps at SS) can stand in,
+and the report says so. The database must be placed. The tree is built
+around the registers' positions and legalized against the placed cells, so a
+floorplan database (``2_floorplan.odb``) must go through placement first.
+
+The stage writes ``7_cts.odb``, the figures and clock summary of the stage
+(``reports/7_cts.figures``, ``reports/7_cts.clock.txt``) and
+``reports/clock_tree.txt``, which lists every leaf's arrival, the leaf spread,
+the insertion delay and the skew at SS against their targets. The same report
+at another corner comes from ``flow/clock_report.tcl``
+(``make build/pme_top/reports/clock_tree_TT.txt``). The log gives the trunk
+length, the leaf length, the number of H-tree buffers, the sinks on each tap,
+the result at each tap and the net that each SRAM buffer was hung on.
+
+Trim after routing
+------------------
+
+Routing moves the leaves apart again (34.7 ps of leaf spread at SS on the
+routed top of build ``b2``, against 15 ps allowed). ``flow/clock_trim.tcl``
+reads the routed top with its extracted parasitics at SS, TT and FF and makes
+the late parts faster, never the early ones slower. Below the taps, each clock
+cell all of whose registers are late takes one step a round, the highest cells
+first. On the H-tree, each leaf's path takes steps while the summed squared
+lateness of the leaves behind the earliest leaf, over the three corners,
+falls. A step is the next faster flavour of the same cell (RVT to LVT to SLVT,
+with the same footprint and wires) or the next size up. Cells that grew are
+legalized with the rest held, and their nets are routed again. The stage
+writes ``10_trim.odb`` and ``reports/10_trim.clock.txt``.
+
+The trim stage is not yet in the make chain: it was run by hand on a copy of
+the routed top of commit 139a2a6 (``runs/top_clock_trim.rst``), and the
+signed-off figures do not include it.

@@ -21,19 +21,23 @@ notes in [doc/integration.rst](doc/integration.rst), our own checks in
 [doc/checks.rst](doc/checks.rst) and the review table in
 [doc/design_review.rst](doc/design_review.rst).
 
-**Lane signed off; top not yet.** Both levels are routed to GDS and have been
-through a whole `signoff` run. The lane passes (SIGNOFF PASS). The top's run
-ends SIGNOFF OPEN: 28 checks pass, among them slack, DRC, LVS, crossings and
-equivalence, and two stay open in [signoff/pending](signoff/pending): the
-clock slew at TT on 18 of 3,829 register clock pins, and the static IR drop
-(4.69% against 2.0%, at the lanes' centres). The lane's 53% starting
-utilization and the clock tap spread and skew targets, which our own scripts
-measure, are missed.
+**Neither level is signed off.** Both levels are routed to GDS and have been
+through a whole `signoff` run. The lane's run ends SIGNOFF OPEN with 28 checks
+passed and one open, the die-area goal (15,837 um2 against 13,000), since the
+lane still stands at 31.2% utilization: three floorplans toward the
+specification's 53% were tried, the tightest standing block and two lying
+lanes, and none routes ([runs/lane_lying_trial.rst](runs/lane_lying_trial.rst)).
+The top's run ends SIGNOFF OPEN with 28 checks passed; open are the clock slew
+at TT on 18 of 3,829 register clock pins, the static IR drop (a `tool:` row:
+the check takes each lane's current at one node; our own check with the
+current along the lane's straps reads 1.71% against 2.0%) and the die-area
+goal (87,165 um2 against 82,100). Every open item is in
+[signoff/pending](signoff/pending) with its figure.
 
 ## Targets and results
 
 Lane figures come from the lane build of commit af1852b (its flow is unchanged
-since) and its full `signoff run` at commit 139a2a6 (`make signoff-lane`,
+since) and its full `signoff run` at commit 1080e8b (with the die-area goal) (`make signoff-lane`,
 recorded in `runs/signoff.csv`), described in
 [runs/lane_first_route.rst](runs/lane_first_route.rst). Top figures come from
 the top build and full `signoff run` of commit 139a2a6, described in
@@ -51,7 +55,8 @@ corner.
 | whole-pass throughput | at least 484.0 Mpixel/s | 484.75 Mpixel/s | bench run `workload` |
 | lane cells | about 21,000 (ceiling 42,000) | 15,324 synthesized, 17,392 routed (`PATCH_W` 8) | signoff, lane |
 | top cells | about 13,500 (ceiling 27,000) | 13,561 synthesized, 19,158 routed | signoff, top |
-| lane start utilization | 53% | 31.2% (open; about 45% is the most the specified macro block allows) | scan stage, lane floorplan trial |
+| lane start utilization | 53% | 31.2% (open; the standing block reaches about 45% and does not route, the two lying lanes at 52.7% overflow by 15,379 and 18,743) | scan stage, lane floorplan trials |
+| die area | lane at most 13,000 um2, top at most 82,100 um2 | lane 15,837, top 87,165 (open) | signoff goals |
 | lane outline | 1.4:1, about 95 x 133 um | 101.3 x 156.3 um, 1.54:1 | signoff, lane |
 | die | about 205 x 370 um | 209.1 x 416.9 um | signoff, top |
 | tap spread | at most 15 ps | 34.7 ps SS, 29.8 TT, 26.4 FF (open) | `make clock-targets` |
@@ -61,7 +66,7 @@ corner.
 | hold buffers | under 10% of cell area | lane 3.9%, top 9.3% | `make physical-targets` |
 | SLVT share | at most 25% of cells | lane 8.7%, top 3.9% | `make physical-targets` |
 | idle standard-cell power | at most 15% of full load | 3.8% (0.983 of 25.743 mW at TT) | `make idle-power` |
-| static IR drop | 0.5% lane, 2.0% top, 2.5% together | lane 0.29%; top 4.69% VDD, 4.70% VSS (open), 0.58% away from the lanes' centres | signoff ir, `make ir-sum` |
+| static IR drop | 0.5% lane, 2.0% top, 2.5% together | lane 0.29%; top 4.69% VDD, 4.70% VSS by signoff (open, `tool:`: each lane at one node); top 0.75% VDD, 1.71% VSS with the lanes' current along their straps, 1.05% and 2.00% with the lane | signoff ir, `make ir-spread`, `make ir-sum` ([record](runs/top_ir_spread.rst)) |
 | coverage | 90% of lines and branches | lane 100% / 100%, top 100% / 99.6% | signoff coverage |
 | mutants | 26 of 30, 14 of 20 control | lane 29/30 and 18/20, top 28/30 and 19/20 | signoff mutants |
 
@@ -83,26 +88,36 @@ four-state run; `make signoff`.
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
-- The top's clock slew at TT: 18 register clock pins over 60 ps, on two nets.
-  One is a 101 um leaf net that the tree builder made below an always-on tap,
-  the other a gated net of 16 registers over 40 um that the clock stage left to
-  its gate because it had few registers. Both need splitting at the clock
-  stage; the ECO's sizing step could not reach them.
-- The top's static IR drop, 4.69% on VDD and 4.70% on VSS, each at a lane's
-  centre, where the analysis takes the lane's whole 45.8 mW at one node. Away
-  from those four nodes the top's worst drop is 0.58%. The top's grid was
-  rebuilt in this state (dense M8, three M9 straps under each bump), which
-  took it from 8.52% and 10.84%.
+- The top's clock slew at TT: 18 register clock pins over 60 ps, on two nets
+  (a 101 um tree-builder net and a gated net of 16 registers over 40 um). A
+  clock stage that splits both by span was built, but with a wide-wire rule on
+  the H-tree its detailed route took 3 hours and left 45 violations, so it was
+  not taken ([runs/top_clock_rebuild.rst](runs/top_clock_rebuild.rst)).
+- The top's static IR drop by `signoff`, 4.69% and 4.70%, at the lanes'
+  centres, where the check takes each lane's 45.8 mW at one node although the
+  lane's abstract shows all its straps; a `tool:` row. Our own check spreads
+  the current along the straps: 0.75% VDD and 1.71% VSS at the top, 2.00%
+  with the lane against 2.5% ([runs/top_ir_spread.rst](runs/top_ir_spread.rst)).
 - The clock targets of our own script, flat across both levels after
   extraction: tap spread 34.7 ps and skew 162.4 ps at SS against 15 and 100.
-  At the clock stage, with estimated parasitics, they read 17.1 ps and 99.2 ps;
-  the difference comes with the routed wires of the H-tree and the taps' trees.
-- The lane starts at 31.2% utilization, not 53%. A trial of the tightest
-  arrangement of the specified macro block showed that this lane's cells cannot
-  reach 53%: about 45% at the smallest core, which does not route, and 29.6%
-  with the band that makes it route
-  ([runs/lane_floorplan_trial.rst](runs/lane_floorplan_trial.rst)). So the R11
-  route at 53% does not exist.
+  The trim stage (`flow/clock_trim.tcl`), run by hand on a copy of the routed
+  top, took the leaf spread from 39.9 to 17.9 ps at SS after extraction, but it
+  is not yet in the flow ([runs/top_clock_trim.rst](runs/top_clock_trim.rst)).
+- The lane's 53% start, its 1.4:1 lying outline and both die-area goals. The
+  standing block reaches about 45% and does not route
+  ([runs/lane_floorplan_trial.rst](runs/lane_floorplan_trial.rst)), and two
+  lying lanes at 52.7% overflow in global route by 18,743 and 15,379, since
+  459 to 827 nets cross between each window channel and the rest under a
+  macro row that blocks both horizontal layers
+  ([runs/lane_lying_trial.rst](runs/lane_lying_trial.rst)).
+- The lane's Liberty carries no wire parasitics (`flow/views.tcl` writes the
+  SPEF but does not read it back), so its arcs are up to 132 ps optimistic at
+  SS against the lane's own timing (`make liberty-check`). The top's sign-off
+  reads these views; our flat timing with the lane's netlist and SPEF meets.
+- The lane budgets in the four placements (`make boundary-timing`): every
+  crossing path meets flat, but the top's share misses by up to 347 ps at SS on
+  the east lanes' broadcast inputs
+  ([runs/lane_boundary_timing.rst](runs/lane_boundary_timing.rst)).
 - Mutant survivors that no pin shows: three in the lane and three at the top,
   each with its reason in [tb/README.rst](tb/README.rst).
 

@@ -25,8 +25,6 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
-remove_fillers
-global_route -start_incremental
 
 set leaf_target 15.0
 set leaf_goal 6.0
@@ -129,8 +127,11 @@ proc swap {inst master} {
 set leaves {}
 set paths {}
 set tap_nets {}
-foreach net [lsort [lmap net [$block getNets] { expr {[regexp {^clock_tap_[a-z]+_[ns][ew]$} [$net getName]] ? [$net getName] : [continue]} }]] {
-  set net [$block findNet $net]
+set tap_names [lsort [lmap net [$block getNets] {
+  expr {[regexp {^clock_tap_[a-z]+_[ns][ew]$} [$net getName]] ? [$net getName] : [continue]}
+}]]
+foreach name $tap_names {
+  set net [$block findNet $name]
   set source [driver $net]
   dict set leaves [$net getName] [[$source getInst] getName]/[[$source getMTerm] getName]
   dict set paths [$net getName] $net
@@ -276,9 +277,10 @@ for {set round 1} {$round <= $trim_rounds} {incr round} {
 set end_local [spread [dict values [local_insertions]]]
 
 # H-tree. A leaf later than the earliest at any corner is brought towards it, a step at a
-# time, on the cells of its path, by flavour or size. The cost is the sum over the corners of each leaf's lateness
-# behind that corner's earliest leaf, squared, so a step that makes another leaf the earliest
-# pays for it. On the first routed top, balancing at SS alone left 14.1 ps of spread at FF.
+# time, on the cells of its path, by flavour or size. The cost is the sum over the corners
+# of each leaf's lateness behind that corner's earliest leaf, squared, so a step that makes
+# another leaf the earliest pays for it. On the first routed top, balancing at SS alone left
+# 14.1 ps of spread at FF.
 proc leaf_cost {} {
   global corner_names
   set cost 0.0
@@ -379,89 +381,103 @@ foreach corner $corner_names {
 set trim_runtime [expr {[clock seconds] - $stage_start}]
 
 # Cells that grew are legalized with everything else held, and the nets of whatever grew or
-# moved are routed again. A change of flavour alone keeps the footprint and the wires.
-set locked {}
-set released {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    continue
-  }
-  set width_changed [expr {[dict exists $changed $name]
-    && [[$db findMaster [dict get $changed $name]] getWidth] != [[$inst getMaster] getWidth]}]
-  if {$width_changed && [$inst getPlacementStatus] eq "FIRM"} {
-    $inst setPlacementStatus PLACED
-    lappend released $inst
-  } elseif {!$width_changed && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-foreach inst $released {
-  $inst setPlacementStatus FIRM
-}
-
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set was [dict get $before $name]
-  set grown [expr {[dict exists $changed $name]
-    && [[$db findMaster [dict get $changed $name]] getWidth] != [[$inst getMaster] getWidth]}]
-  if {$grown || [lrange $was 1 2] ne [$inst getLocation]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+# moved are routed again. The incremental global route drops the wires of every net whose
+# cell changes while it runs, so the grown cells go back to their old size until it has
+# started, and a change of flavour alone keeps its wires.
 set swapped [llength [lmap {name master} $changed {
   expr {[[[$block findInst $name] getMaster] getName] ne $master ? $name : [continue]}
 }]]
-puts "clock trim: $swapped cells changed, [dict size $touched] nets rerouted"
-global_route -end_incremental -allow_congestion
-
-# A pin that a grown cell now crowds can lose its access point (DRT-1231), also on a net
-# that the trim did not touch. That net's wires go too, and the router runs again.
-set attempts 0
-while {[dict size $touched] > 0} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $build_dir/reports/$trim_stage.drc.rpt -verbose 1} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
-    break
+set grown {}
+dict for {name master} $changed {
+  set inst [$block findInst $name]
+  if {[[$db findMaster $master] getWidth] != [[$inst getMaster] getWidth]} {
+    lappend grown $inst [$inst getMaster]
+    $inst swapMaster [$db findMaster $master]
   }
-  if {![regexp {Pin (\S+) does not have access point} $log line pin] || [incr attempts] > 8} {
-    error "clock trim: detailed route failed: $message"
-  }
-  set iterm [$block findITerm $pin]
-  if {$iterm eq "NULL"} {
-    set iterm [$block findITerm [string map {\\ {}} $pin]]
-  }
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "clock trim: no net on $pin, which has no access point"
-  }
-  set net [$iterm getNet]
-  puts "clock trim: $pin has no access point, so [$net getName] is routed again"
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  global_route -start_incremental
-  global_route -end_incremental -allow_congestion
 }
+if {[llength $grown] == 0} {
+  puts "clock trim: $swapped cells changed, none grown, so nothing is routed again"
+} else {
+  remove_fillers
+  global_route -start_incremental
+  set locked {}
+  set released {}
+  foreach {inst master} $grown {
+    $inst swapMaster $master
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+      lappend released $inst
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $released} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $released {
+    $inst setPlacementStatus FIRM
+  }
 
-filler_placement [fill_cells]
-global_connect
-check_placement -verbose
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set was [dict get $before $name]
+    set bigger [expr {[dict exists $changed $name]
+      && [[$db findMaster [dict get $changed $name]] getWidth] != [[$inst getMaster] getWidth]}]
+    if {$bigger || [lrange $was 1 2] ne [$inst getLocation]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "clock trim: $swapped cells changed, [expr {[llength $grown] / 2}] grown, [dict size $touched] nets rerouted"
+  global_route -end_incremental -allow_congestion
+
+  # A pin that a grown cell now crowds can lose its access point (DRT-1231), also on a net
+  # that the trim did not touch. That net's wires go too, and the router runs again.
+  set attempts 0
+  while {[dict size $touched] > 0} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $build_dir/reports/$trim_stage.drc.rpt -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {![regexp {Pin (\S+) does not have access point} $log line pin] || [incr attempts] > 8} {
+      error "clock trim: detailed route failed: $message"
+    }
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ {}} $pin]]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "clock trim: no net on $pin, which has no access point"
+    }
+    set net [$iterm getNet]
+    puts "clock trim: $pin has no access point, so [$net getName] is routed again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    global_route -start_incremental
+    global_route -end_incremental -allow_congestion
+  }
+
+  filler_placement [fill_cells]
+  global_connect
+  check_placement -verbose
+}
 puts "clock trim: trims in $trim_runtime s, stage [expr {[clock seconds] - $stage_start}] s"
 write_db $build_dir/$trim_stage.odb

@@ -1,24 +1,35 @@
 Top: clock trim on the routed database
 ======================================
 
-``flow/clock_trim.tcl`` was run by hand on a copy of the routed top of commit
-139a2a6 (``9_route.odb`` with its extracted ``9_route.spef``) at 4 threads, then
-the result was extracted again and trimmed a second time. Arrivals are the
-script's own, midway between early and late at each leaf's driver, in ps.
+``flow/clock_trim.tcl`` was run by hand, at 4 threads, on a copy of the routed
+top of commit 139a2a6 (``9_route.odb`` with its extracted ``9_route.spef``).
+It ran twice, and after each pass the database was extracted again and
+measured by the flat clock-target script (``scripts/clock_targets.tcl``, with
+the top's netlist and SPEF pointed at the copy). A step makes a cell faster (a
+faster flavour, or the next size up on the H-tree), and nothing is slowed.
 
-======================  =========  ================  ===================
-figure                  routed     after one trim,   second trim,
-                                   re-extracted      estimate
-======================  =========  ================  ===================
-leaf spread SS          39.9       17.9              8.4
-leaf spread TT          34.3       15.0              7.6
-leaf spread FF          30.7       14.3              11.1
-local spread below taps 99.8       84.7              84.7
-======================  =========  ================  ===================
+=============================================  ============  ============  ============
+tap spread / skew, ps                          SS            TT            FF
+=============================================  ============  ============  ============
+routed (``9_route``)                           33.8 / 162.1  29.2 / 138.5  26.0 / 124.7
+first pass (``10_trim``)                       19.9 / 154.4  12.7 / 129.6  9.0 / 115.3
+second pass, flavours only (``TRIM_SIZES=0``)  10.0 / 154.1  6.5 / 128.7   4.3 / 113.3
+=============================================  ============  ============  ============
 
-The first round made 169 cells below the taps and 29 on the H-tree faster (a
-faster flavour or a size up, nothing slower), and its reroute of the touched
-nets took most of the stage's 49 minutes. The second round was not extracted.
-The spread below the taps stays far above the 30 ps budget, since the trim only
-speeds up cells whose registers are all late. The ECO, the views and sign-off
-were not run on the trimmed database, and the stage is not in the make chain.
+The first pass changed 194 cells (181 to SLVT, 14 grown) and rerouted 26
+nets. Its detailed route took most of the stage's 43 minutes and ended with
+no violation. The second pass changed 55 flavours, rerouted nothing and took
+39 seconds. It is needed because the rerouted nets of the first come back with
+other lengths.
+
+Two passes meet the 15 ps tap spread at every corner, but skew stays at 154 ps
+at SS. On the routed build the lane's own tree spreads its registers over
+79.6 ps, the strip's local trees over 93.9 ps, and the SRAM lead is 55.4 ps at
+the top and 61.0 ps in the lane, against budgets of 30 and 50 ps. Those need
+work in the lane's and the strip's trees, which the trim can barely reach.
+
+Not run on the trimmed database: setup and hold, the ECO, the views, the
+SLVT share, idle power and sign-off. The stage is not yet in the make chain.
+The proposed chain is trim, extract, trim with flavours only, extract, and then
+the ECO, which needs a stage variable in ``flow/extract.tcl`` and
+``flow/eco.tcl``.

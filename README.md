@@ -100,9 +100,11 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   with the lane against 2.5% ([runs/top_ir_spread.rst](runs/top_ir_spread.rst)).
 - The clock targets of our own script, flat across both levels after
   extraction: tap spread 34.7 ps and skew 162.4 ps at SS against 15 and 100.
-  The trim stage (`flow/clock_trim.tcl`), run by hand on a copy of the routed
-  top, took the leaf spread from 39.9 to 17.9 ps at SS after extraction, but it
-  is not yet in the flow ([runs/top_clock_trim.rst](runs/top_clock_trim.rst)).
+  The trim stage (`flow/clock_trim.tcl`), run twice by hand on a copy of the
+  routed top, took the tap spread to 10.0, 6.5 and 4.3 ps at SS, TT and FF after
+  extraction, but skew only to 154.1 ps, since the lane's and the strip's own
+  trees spread by 80 to 94 ps; it is not yet in the flow
+  ([runs/top_clock_trim.rst](runs/top_clock_trim.rst)).
 - The lane's 53% start, its 1.4:1 lying outline and both die-area goals. The
   standing block reaches about 45% and does not route
   ([runs/lane_floorplan_trial.rst](runs/lane_floorplan_trial.rst)), and two

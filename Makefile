@@ -1,6 +1,10 @@
 # PME physical flow: Yosys and OpenROAD, one script and one database a stage
 
 THREADS ?= 4
+# Placement and routing repeat exactly only at one thread count, so each level's stages
+# run at the count that built the figures in the README
+LANE_THREADS ?= 6
+TOP_THREADS ?= 10
 MODE ?= func
 BUILD := build
 LANE := $(BUILD)/pme_lane
@@ -20,7 +24,7 @@ CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 # A stage's log goes to its level's logs folder; a failing stage shows its tail
 define openroad
 	@mkdir -p $(BUILD)/$(1)/logs
-	@start=$$SECONDS; DESIGN=$(1) BUILD_DIR=$(abspath $(BUILD))/$(1) openroad -threads $(THREADS) -no_init -exit flow/$(2).tcl \
+	@start=$$SECONDS; DESIGN=$(1) BUILD_DIR=$(abspath $(BUILD))/$(1) openroad -threads $(if $(filter pme_lane,$(1)),$(LANE_THREADS),$(TOP_THREADS)) -no_init -exit flow/$(2).tcl \
 	  > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }; \
 	  echo "openroad $(2) ($(1)): $$((SECONDS - start)) s"
 endef
@@ -196,16 +200,37 @@ $(TOP)/8_groute.odb: $(TOP)/7_cts.odb flow/global_route.tcl
 $(TOP)/9_route.odb: $(TOP)/8_groute.odb flow/detail_route.tcl
 	$(call openroad,pme_top,detail_route)
 
-# Timing ECO on the routed top. Extraction drops the router's patches from the
-# database, so it runs in a session of its own.
-$(TOP)/9_route.spef: $(TOP)/9_route.odb flow/extract.tcl
+# Clock trim and timing ECO on the routed top. Extraction drops the router's patches
+# from the database, so it runs in a session of its own after each stage that changes
+# wires or cells. The second trim changes flavours only, so no wire moves after the
+# arrivals it was measured on.
+TOP_EXTRACTS := $(foreach stage,9_route 10_trim 11_trim,$(TOP)/$(stage).spef)
+$(TOP_EXTRACTS): export EXTRACT_STAGE = $(basename $(notdir $@))
+$(TOP_EXTRACTS): $(TOP)/%.spef: $(TOP)/%.odb flow/extract.tcl
 	$(call openroad,pme_top,extract)
+	@mv $(TOP)/logs/extract.log $(TOP)/logs/extract_$*.log
 
-$(TOP)/10_eco.odb: $(TOP)/9_route.odb $(TOP)/9_route.spef flow/eco.tcl
+$(TOP)/10_trim.odb: export TRIM_SOURCE = 9_route
+$(TOP)/10_trim.odb: export TRIM_STAGE = 10_trim
+$(TOP)/10_trim.odb: export TRIM_SIZES = 1
+$(TOP)/10_trim.odb: $(TOP)/9_route.odb $(TOP)/9_route.spef flow/clock_trim.tcl
+	$(call openroad,pme_top,clock_trim)
+	@mv $(TOP)/logs/clock_trim.log $(TOP)/logs/clock_trim_10.log
+
+$(TOP)/11_trim.odb: export TRIM_SOURCE = 10_trim
+$(TOP)/11_trim.odb: export TRIM_STAGE = 11_trim
+$(TOP)/11_trim.odb: export TRIM_SIZES = 0
+$(TOP)/11_trim.odb: $(TOP)/10_trim.odb $(TOP)/10_trim.spef flow/clock_trim.tcl
+	$(call openroad,pme_top,clock_trim)
+	@mv $(TOP)/logs/clock_trim.log $(TOP)/logs/clock_trim_11.log
+
+$(TOP)/12_eco.odb: export ECO_SOURCE = 11_trim
+$(TOP)/12_eco.odb: export ECO_STAGE = 12_eco
+$(TOP)/12_eco.odb: $(TOP)/11_trim.odb $(TOP)/11_trim.spef flow/eco.tcl
 	$(call openroad,pme_top,eco)
 
-$(TOP)/final.odb: export FINAL_SOURCE = 10_eco
-$(TOP)/final.odb: $(TOP)/10_eco.odb flow/final.tcl
+$(TOP)/final.odb: export FINAL_SOURCE = 12_eco
+$(TOP)/final.odb: $(TOP)/12_eco.odb flow/final.tcl
 	$(call openroad,pme_top,final)
 
 $(TOP)/final.gds: $(TOP)/final.odb $(LANE)/final.gds $(LANE)/views/pme_lane.lef

@@ -523,9 +523,19 @@ proc buffer_parts {net iterms size span master prefix} {
 }
 set gated_all [concat {*}[lmap net [concat $local_nets [list $register_net]] { gated_nets $net }]]
 set gated_trees 0
+proc sink_span {iterms} {
+  set points [lmap iterm $iterms { iterm_xy $iterm }]
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  return [dbu_um [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]]
+}
+
+# A gated net of few registers spread wide (16 over 40 um) broke the clock slew limit at
+# TT from its gate alone, so span counts as well as fanout
 foreach net [lsort -unique $gated_all] {
   set gated_sinks [loads $net]
-  if {[llength $gated_sinks] <= $leaf_size} {
+  if {[llength $gated_sinks] == 0 || [llength $gated_sinks] <= $leaf_size && [sink_span $gated_sinks] <= $leaf_span} {
     continue
   }
   set leaves [buffer_parts $net $gated_sinks $leaf_size $leaf_span $leaf_buffer clock_leaf_$gated_trees]
@@ -578,6 +588,77 @@ foreach inst [$block getInsts] {
     $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   }
 }
+# The builder's clusters are bounded, but a net above them can still reach a register
+# directly: one of 101 um drove a synchronizer flop with 150 ps of clock slew at TT after
+# routing. Registers on a builder net wider than its clusters (40 um) move to the nearest
+# leaf net below the same tap, which keeps their arrival with the other leaves'.
+set builder_span 45.0
+proc clock_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] in {A CLK}} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+# The tap or clock gate above a builder net: registers move only between nets with the
+# same enable
+proc tap_above {net} {
+  while {![string match clock_tap_* [$net getName]]} {
+    set up [driver $net]
+    if {$up eq "NULL" || [is_gate [$up getInst]] || [clock_input [$up getInst]] eq "NULL"} {
+      return $net
+    }
+    set net [[clock_input [$up getInst]] getNet]
+  }
+  return $net
+}
+proc register_loads {net} {
+  return [lmap iterm [loads $net] {
+    set inst [$iterm getInst]
+    expr {[[$inst getMaster] isSequential] && ![is_gate $inst] ? $iterm : [continue]}
+  }]
+}
+set wide {}
+set leaf_nets {}
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]] || [driver $net] eq "NULL"} {
+    continue
+  }
+  set all_loads [loads $net]
+  set registers [register_loads $net]
+  if {[llength $registers] > 0 && [sink_span [concat $all_loads [list [driver $net]]]] > $builder_span} {
+    lappend wide $net
+  } elseif {[llength $registers] > 0 && [llength $registers] == [llength $all_loads]} {
+    dict lappend leaf_nets [tap_above $net] $net
+  }
+}
+set registers_moved 0
+foreach net $wide {
+  set tap [tap_above $net]
+  if {![dict exists $leaf_nets $tap]} {
+    puts "builder net [$net getName] has no leaf net beside it"
+    continue
+  }
+  foreach iterm [register_loads $net] {
+    lassign [iterm_xy $iterm] x y
+    set nearest {}
+    set distance inf
+    foreach leaf [dict get $leaf_nets $tap] {
+      lassign [centre [[driver $leaf] getInst]] leaf_x leaf_y
+      set here [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+      if {$here < $distance} {
+        set distance $here
+        set nearest $leaf
+      }
+    }
+    $iterm disconnect
+    $iterm connect $nearest
+    incr registers_moved
+  }
+}
+puts "registers moved off wide builder nets: $registers_moved (on [llength $wide] nets)"
+
 detailed_placement
 foreach net [list $clock_source $register_net] {
   fix_tree $net

@@ -8,7 +8,9 @@ set eco_slew_margin 10
 set eco_setup_margin 5.0
 set eco_hold_margin $hold_margin
 
-read_stage 9_route {SS FF}
+set source_stage [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "9_route"}]
+set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "10_eco"}]
+read_stage $source_stage {SS FF}
 set ::clock_tree_built 1
 read_constraints
 apply_dont_use
@@ -16,9 +18,9 @@ set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_la
 set block [ord::get_db_block]
 set db [ord::get_db]
 foreach corner {SS FF} {
-  read_spef -corner $corner $build_dir/9_route.spef
+  read_spef -corner $corner $build_dir/$source_stage.spef
 }
-report_figures 10_eco_before
+report_figures ${eco_stage}_before
 
 # Where each cell stands now, so that the nets of what moves can be rerouted
 set before {}
@@ -170,7 +172,7 @@ global_route -end_incremental -allow_congestion
 set attempts 0
 while 1 {
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $build_dir/reports/10_eco.drc.rpt -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $build_dir/reports/$eco_stage.drc.rpt -verbose 1} message]
   set log [utl::teeStringEnd]
   if {!$failed} {
     break
@@ -197,4 +199,4 @@ while 1 {
 filler_placement [fill_cells]
 global_connect
 check_placement -verbose
-write_db $build_dir/10_eco.odb
+write_db $build_dir/$eco_stage.odb

@@ -2,6 +2,7 @@
 # from the database, so it runs in a session of its own that writes no database.
 source [file join [file dirname [info script]] openroad.tcl]
 
-read_stage 9_route SS
+set stage [expr {[info exists ::env(EXTRACT_STAGE)] ? $::env(EXTRACT_STAGE) : "9_route"}]
+read_stage $stage SS
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/9_route.spef
+write_spef $build_dir/$stage.spef

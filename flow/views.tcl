@@ -9,6 +9,9 @@ read_constraints views
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/views/${design}_$corner.spef
 
+# Extraction alone leaves timing on estimated wires, so the arcs come from the SPEF read back
+read_spef $build_dir/views/${design}_$corner.spef
+
 # Mean register latency, which the top's taps are built to
 set block [ord::get_db_block]
 set latency [mean_pin_arrival [register_clock_pins $block] max]

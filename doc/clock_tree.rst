@@ -84,14 +84,18 @@ name                               meaning
 Every register on the ``always`` and ``strip`` gates moves to the nearest tap
 of its branch. The clock gates from synthesis move to the centre of what they
 clock and are sized by their load (``ICGx1``, ``ICGx2`` from 16 loads,
-``ICGx4`` from 64). A gated net with more than 32 sinks gets a tree of its own:
+``ICGx4`` from 64). A gated net with more than 32 sinks, or with sinks more
+than 30 um apart, gets a tree of its own:
 its sinks are halved along the longer side until each part holds at most 32
 within 30 um, each part gets a ``BUFx8`` at its centre, and more than six such
 buffers get a level of ``BUFx12`` above them. OpenROAD's tree builder then
 builds the tap nets, the other gated nets and the ``clk_reg`` net, with
 ``BUFx4`` to ``BUFx12``, clusters of 30 sinks at most 40 um across, and no
 dummy loads. Buffers that drive registers alone are moved back to the centre
-of their registers, and every tree cell is fixed after legalization.
+of their registers. A builder net that reaches registers over more than
+45 um hands those registers to the nearest leaf net below the same tap or
+gate, since one such net of 101 um gave a synchronizer flop 150 ps of clock
+slew at TT after routing. Every tree cell is fixed after legalization.
 
 How it balances
 ---------------
@@ -159,7 +163,7 @@ Trim after routing
 ------------------
 
 Routing moves the leaves apart again (34.7 ps of leaf spread at SS on the
-routed top of build ``b2``, against 15 ps allowed). ``flow/clock_trim.tcl``
+routed top of commit 139a2a6, against 15 ps allowed). ``flow/clock_trim.tcl``
 reads the routed top with its extracted parasitics at SS, TT and FF and makes
 the late parts faster, never the early ones slower. Below the taps, each clock
 cell all of whose registers are late takes one step a round, the highest cells
@@ -167,9 +171,26 @@ first. On the H-tree, each leaf's path takes steps while the summed squared
 lateness of the leaves behind the earliest leaf, over the three corners,
 falls. A step is the next faster flavour of the same cell (RVT to LVT to SLVT,
 with the same footprint and wires) or the next size up. Cells that grew are
-legalized with the rest held, and their nets are routed again. The stage
-writes ``10_trim.odb`` and ``reports/10_trim.clock.txt``.
+legalized with the rest held, and their nets are routed again.
 
-The trim stage is not yet in the make chain: it was run by hand on a copy of
-the routed top of commit 139a2a6 (``runs/top_clock_trim.rst``), and the
-signed-off figures do not include it.
+The trim runs twice between detailed routing and the timing ECO, each pass on
+its own extraction:
+
+==============  =================  ===========================================
+stage           reads              does
+==============  =================  ===========================================
+``10_trim``     ``9_route``        flavours and sizes, reroutes grown cells
+``11_trim``     ``10_trim``        flavours only (``TRIM_SIZES=0``), so that
+                                   no wire moves after the measurement
+``12_eco``      ``11_trim``        clock slew, setup and hold repair
+==============  =================  ===========================================
+
+The second pass is needed because a rerouted net comes back shorter or longer
+than the one the first pass measured. Each pass writes
+``reports/STAGE.clock.txt`` with every leaf's arrival before and after at each
+corner. To run a pass alone on a routed database with its SPEF beside it:
+
+.. code-block:: sh
+
+   DESIGN=pme_top BUILD_DIR=/scratch/pme_top TRIM_SOURCE=9_route \
+     TRIM_STAGE=10_trim openroad -threads 4 -no_init -exit flow/clock_trim.tcl

@@ -335,7 +335,7 @@ register's wire in the top's share above (50 um of trunk and 100 um to each
 lane). Off the centre line, the lanes on the far side get more wire than the
 budget has room for.
 
-The placement distances in the routed build of commit 139a2a6 are below
+The placement distances in the routed build of commit face81b are below
 (Manhattan distance, register origin to lane pin, median and largest, in um).
 The placer put the broadcast registers in the west half of the strip, so the
 east lanes are fed over about 200 um, twice the planned length.
@@ -344,10 +344,10 @@ east lanes are fed over about 200 um, twice the planned length.
 lane      own register,   broadcast        lane output to
           input           register         own register
 ========  ==============  ===============  ==============
-u_lane0   17, 58          85, 111          21, 67
-u_lane1   9, 22           183, 231         42, 72
-u_lane2   6, 98           200, 231         5, 106
-u_lane3   17, 60          105, 121         11, 96
+u_lane0   11, 19          83, 111          19, 65
+u_lane1   9, 25           184, 235         54, 69
+u_lane2   6, 97           201, 232         4, 100
+u_lane3   32, 63          106, 124         11, 104
 ========  ==============  ===============  ==============
 
 Clock latency
@@ -362,19 +362,21 @@ time from the top's share of an input and gives it to the top's share of an
 output, and the reverse holds for one clocked earlier. The 30 ps skew
 allowance covers the difference.
 
-In the routed build of commit 139a2a6 at SS, the four lane pins are reached
-287 to 311 ps after the ``clk`` pin, and each lane's own tree adds the same
-213 ps in every placement. The lanes' mean arrivals are 500 to 524 ps against
-494 ps for the top's flops, so the lane side is 6 to 30 ps late, and u_lane3
-uses the whole allowance. The difference comes from the top's tree, whose
-taps and lane pins spread over 34.7 ps against a target of 15 ps (Checks
-beyond sign-off, Clock tree), and not from the lanes' orientation.
+In the routed build of commit face81b at SS, the four lane pins are reached
+262 to 267 ps after the ``clk`` pin, and each lane's own tree adds 212 to
+213 ps in every placement. The lanes' mean arrivals are 475 to 479 ps against
+482 ps for the top's flops, so the lane side is 3 to 7 ps early, well inside
+the allowance. The top's taps and lane pins spread over 11.9 ps, within the
+target of 15 ps (Checks beyond sign-off, Clock tree). The difference comes
+from the strip's local trees, which put the strip's flops about 9 ps further
+below their taps than the lane's tree puts its flops below the lane pin, and
+not from the lanes' orientation.
 
 The lane's SDC counts from the lane's own clock pin with none of the top's
 tree in view, so the 5% derate on the top's tree up to that pin is part of the
 top's share, within its 30 ps of OCV. In the flat timing it is half the gap
-between the late and early arrival at the lane's first clock load, 19 to 20
-ps at SS and 12 to 13 ps at FF.
+between the late and early arrival at the lane's first clock load, 17.6 to
+18.5 ps at SS and 11.4 to 11.6 ps at FF.
 
 Checking the split
 ~~~~~~~~~~~~~~~~~~

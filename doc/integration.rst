@@ -10,7 +10,7 @@ field SRAMs and the clock tree root. The ports and registers are in
 :doc:`constraints`.
 
 Positions, latencies and drops below were read from the routed build of
-commit 139a2a6. The latencies and the drops will change with the build that
+commit face81b. The latencies and the drops will change with the build that
 closes the open items, and are updated from it.
 
 Pin map
@@ -61,14 +61,14 @@ take the ``in_*``, ``out_*`` and ``scan_*`` ports that same latency after the
 ``clk`` pin, at every corner, and the registers of the ``reg_*`` ports the
 corresponding latency after the ``clk_reg`` pin. In effect the SoC's tree takes
 each clock pin as a sink with the insertion delay below. The figures are the
-mean arrival at the port registers in the routed build of commit 139a2a6, from
+mean arrival at the port registers in the routed build of commit face81b, from
 its sign-off clock check.
 
 ==========  ==============  ======  ======  ======  ======================
 clock       port registers  SS      TT      FF      spread about the mean
 ==========  ==============  ======  ======  ======  ======================
-clk         338             494 ps  374 ps  305 ps  within 27 ps
-clk_reg     82              120 ps  86 ps   68 ps   within 12 ps
+clk         338             482 ps  369 ps  307 ps  within 20 ps
+clk_reg     82              119 ps  85 ps   67 ps   within 11 ps
 ==========  ==============  ======  ======  ======  ======================
 
 The plan gave 450 to 520 ps for ``clk`` at SS. The Liberty views of the
@@ -185,8 +185,8 @@ The top row of VDD bumps is cut by the strap ends at y = 415.98 um, so its pin
 boxes are 10.4 um tall. There is no VSS bump east of x = 170 um or south of
 y = 30 um.
 
-The block draws 213.7 mW at TT on the simulated workload (the sign-off power
-check), about 305 mA at 0.7 V. Each lane draws 45.8 mW of it, 40.1 mW of
+The block draws 214.0 mW at TT on the simulated workload (the sign-off power
+check), about 306 mA at 0.7 V. Each lane draws 45.8 mW of it, 40.1 mW of
 that in its SRAMs. While no tile is in progress the lanes' and the strip's
 clocks are stopped at the tree root, so an idle block draws the always-on
 logic's power, the tree's root and leakage.
@@ -197,7 +197,7 @@ and 4.70% on VSS, each at a lane's centre, because it takes each lane as one
 node that draws the lane's whole current. Our own check spreads the lane's
 current evenly along its M5 straps, with the same resistances, bumps and
 powers (run record "Top: static drop with the lane current spread"). The
-figures are from the build of commit 139a2a6.
+figures are from the build of commit face81b.
 
 =====================================  ======  ======  =======
 figure                                 VDD     VSS     limit
@@ -343,10 +343,13 @@ Items not signed off
 --------------------
 
 These items stand open. The top's figures are from the build of commit
-139a2a6 and our own checks on it, the lane's from the signed-off lane and its
-floorplan trials. The top's ``signoff`` run is open on the clock slew and the static drop, and
-the lane's only on its die area. The lane outline stays standing at
-101.3 x 156.3 um.
+face81b and our own checks on it, the lane's from the routed lane and its
+floorplan trials. The top's ``signoff`` run fails on hold and on the slew of
+one data pin, and is open on the clock slew, the static drop and the die area.
+Its record check failed in that run as well, because the cell area, the setup
+slack and the wire length had moved from the recorded figures, and a run with
+``--record`` then renewed them. The lane's run is open only
+on its die area. The lane outline stays standing at 101.3 x 156.3 um.
 
 .. list-table::
    :header-rows: 1
@@ -355,25 +358,62 @@ the lane's only on its die area. The lane outline stays standing at
    * - item
      - figure
      - limit or plan
+   * - top hold (sign-off)
+     - 12.8 ps short at SS, 12.9 ps at TT and 13.7 ps at FF in both modes, on
+       46 to 53 endpoints. At FF, 52 of them are scan inputs of ``u_field``
+       registers fed straight from another register's output, and one is the
+       data input of ``fill_beat[2]``. The ECO sizes 46 clock drivers up for
+       slew before it repairs hold, on the old wires, and its reroute then
+       moves those drivers' arrivals by up to 24 ps. A second ECO pass on a
+       copy of this build takes the flow's hold figure to -1.4 ps (run record
+       "Top: hold after the ECO").
+     - 0 ps
    * - top clock slew at TT (sign-off)
-     - 18 of 3,829 register clock pins over, worst 150.1 ps on
-       ``u_core_reset.u_open`` (a 101 um leaf net) and 63 to 78 ps on 16
-       ``cur_offset`` registers behind one clock gate whose net spans 40 um.
-       Both nets need splitting at the clock stage.
+     - 15 of 3,829 register clock pins over, worst 112.4 ps on ``busy`` (a
+       leaf net of the tree builder with 44 registers over 95 x 15 um), and
+       62.1 ps and 64.4 ps on two nets of 8 and 15 loads over about
+       46 x 42 um. The clock stage now splits gated nets by span and hands the
+       registers of builder nets wider than 45 um to the nearest leaf net.
+       That took the worst pin down from 150.1 ps, but the registers it moved
+       all joined one leaf net and widened it.
      - 60 ps
+   * - top data pin slew at SS (sign-off)
+     - one pin over, the D input of ``u_field.u_channel0.word[180]`` at
+       370.1 ps, left by the ECO's reroute
+     - 320 ps
    * - top static drop (sign-off IR check, a limit of the tool)
      - 4.69% VDD, 4.70% VSS at the lanes' centres, with each lane at one node.
        Spread along the lane's straps, 0.75% and 1.71%, and 1.05% and 2.00%
        with the lane's 0.29%.
      - 2.0% top, 2.5% together
-   * - clock tap spread (our own check, after extraction)
-     - 34.7 ps SS, 29.8 TT, 26.4 FF between the top's taps and the lane pins,
-       17.1 ps at the clock stage with estimated parasitics
-     - 15 ps
    * - clock skew over every flop and SRAM (our own check, after extraction)
-     - 162.4 ps SS, 138.8 TT, 124.9 FF, 99.2 ps at the clock stage with
-       estimated parasitics
-     - 100 ps
+     - 151.7 ps SS, 113.6 TT, 102.9 FF. The lane's own tree spreads its
+       registers over 79.6 ps and the strip's local trees spread theirs over
+       87.8 ps below the taps. The taps and lane pins are within 11.9 ps of each
+       other after the two trim passes.
+     - 100 ps, and 30 ps below a tap or lane pin
+   * - top hold buffers (our own check)
+     - 11.5% of the top's cell area (4,534 cells, 330.7 of 2,883.6 um²), up
+       from 9.3% in the previous build. The strip's registers are now padded
+       below their taps to the lane's true latency (227.8 ps at SS, where
+       182.6 ps was used before), which leaves 87.8 ps of spread below the taps
+       for hold repair to cover.
+     - under 10%
+   * - lane port budgets in the four placements (our own check)
+     - Every path across a lane edge meets in the flat timing, but the split
+       of the budgets does not hold in every placement. The top's side misses
+       setup at SS by up to 144.5 ps, on broadcast inputs of all four lanes
+       (worst ``ctl_reverse`` of u_lane2) and on two outputs of u_lane2. The
+       placer put the broadcast registers in the west half of the strip. The
+       lane's side misses hold at FF by up to 18.4 ps on ``win_offset``.
+     - 0 ps on each side
+   * - lane Liberty views against the lane's own timing
+     - one arc of 938 outside the limit at each corner, the rising clock to
+       output of ``win_offset[10]``. It is 12.5 ps faster than the lane's own
+       timing at SS (390.4 against 403.0 ps), 9.3 ps at TT and 7.4 ps at FF,
+       because the output tables lump the port's wire into the load and so
+       leave out its delay (run record "Lane views with their parasitics").
+     - 5 ps or 3%
    * - lane start utilization
      - 31.2%. With the specified window block and reference SRAM the lane's
        cells reach about 45% at the smallest core that holds the macros, which
@@ -397,11 +437,6 @@ the lane's only on its die area. The lane outline stays standing at
    * - lane reference SRAM
      - under the window block, because the lane stands
      - beside it in the macro row
-   * - mutant survivors that no pin shows
-     - three in the lane and three at the top, each with its reason in "PME
-       testbench", Mutants that no run catches. The mutant limits are met (lane 29 of 30 and 18 of 20,
-       top 28 of 30 and 19 of 20).
-     - 26 of 30, 14 of 20 control
 
 The lane floorplans are described in the run records "Lane: floorplan trial
 toward 53%" and "Lane: lying floorplans at 53%".

@@ -39,6 +39,11 @@ lane, lying paired        clock tree   11.2             0.0                10.0 
 lane, lying paired        route trial  -28.6            -119.5             -8.6   18,743    2088  15,896  `lane_lying_trial`_
 lane, lying split         clock tree   -3.3             -3.3               9.8              2300  18,097  `lane_lying_trial`_
 lane, lying split         route trial  -52.1            -373.1             -9.6   15,379    2084  15,772  `lane_lying_trial`_
+top, release build        clock tree   75.2             0.0                10.0             2424  14,840  `top_release_build`_
+top, release build        global       98.4             0.0                -62.8  0         2833  19,461  `top_release_build`_
+top, release build        detailed     204.1            0.0                -28.5            2833  19,461  `top_release_build`_
+top, release build        final        84.1             0.0                -13.7            2884  20,130  `top_release_build`_
+top, second ECO pass      final        84.0             0.0                -1.4             2897  20,299  `top_hold_eco`_
 ========================  ===========  ===============  =================  =====  ========  ====  ======  ========================
 
 From the routed rows on, slack is with propagated clocks; the extracted row
@@ -81,3 +86,5 @@ macros rather than by the 53% utilization (see `lane_reference_sram`_).
 .. _top_second_route: top_second_route.rst
 .. _lane_floorplan_trial: lane_floorplan_trial.rst
 .. _lane_lying_trial: lane_lying_trial.rst
+.. _top_release_build: top_release_build.rst
+.. _top_hold_eco: top_hold_eco.rst

@@ -257,7 +257,14 @@ proc check {} {
   set ::mode [setting MODE func]
   set ::clock_tree_built 1
   read_sdc $sdc
-  # OpenSTA puts a port's set_load on its net only when the SPEF is read after it
+  if {![info exists ::pme::lane_load]} {
+    error "the SDC sets no pme::lane_load"
+  }
+  set load $::pme::lane_load
+  # The views' SDC takes the load off the outputs, as the Liberty's tables carry it; the
+  # netlist is timed at the same load that the tables are read at. OpenSTA puts a port's
+  # set_load on its net only when the SPEF is read after it.
+  set_load $load [all_outputs]
   read_spef $spef
   set_clock_latency -source 0 [all_clocks]
   # write_timing_model sets the SDC's derates aside, so they are cleared here too
@@ -265,10 +272,6 @@ proc check {} {
 
   # Representative point: each port's own slew from its driving cell, the clock's slew at clk and
   # the lane's output load
-  if {![info exists ::pme::lane_load]} {
-    error "the SDC sets no pme::lane_load"
-  }
-  set load $::pme::lane_load
   set clock_port [get_ports clk]
   set clock_slew [get_property $clock_port slew_max_rise]
 

@@ -94,6 +94,65 @@ The same report splits the skew at SS: SRAM lead 48.7 ps at the top and
 strip's over 87.8 ps below their taps (budget 30), and 11.9 ps between the
 taps (budget 15).
 
+Exit reports
+------------
+
+Flat timing across both levels (``make flat-timing`` in the clean
+checkout's ``make signoff``):
+
+.. code-block:: text
+
+   flat timing func SS: setup WNS 69.3 ps, hold WNS -12.8 ps, missed
+   flat timing func TT: setup WNS 248.4 ps, hold WNS -12.9 ps, missed
+   flat timing func FF: setup WNS 324.1 ps, hold WNS -13.7 ps, missed
+   flat timing shift SS: setup WNS 2380.2 ps, hold WNS -12.8 ps, missed
+   flat timing shift TT: setup WNS 2472.4 ps, hold WNS -12.9 ps, missed
+   flat timing shift FF: setup WNS 2525.9 ps, hold WNS -13.7 ps, missed
+
+The lane budgets in the four placements (``make boundary-timing``) ran on the
+preview build, whose top DEF, netlist and SPEF are the same as the release
+build's (the SPEF differs only in its date line). Its summary lines, and the
+table at SS in ``func``, in ps:
+
+.. code-block:: text
+
+   boundary timing, mode func, corner SS
+   boundary timing func SS: worst setup 276.2 ps, hold 39.8 ps; top side -144.5 / 11.0 ps, lane side 111.0 / 25.6 ps against the budgets; no violation, budgets missed
+   boundary timing, mode func, corner TT
+   boundary timing func TT: worst setup 368.4 ps, hold 28.5 ps; top side -5.6 / 16.0 ps, lane side 175.7 / -1.7 ps against the budgets; no violation, budgets missed
+   boundary timing, mode func, corner FF
+   boundary timing func FF: worst setup 421.9 ps, hold 14.3 ps; top side 75.7 / 5.9 ps, lane side 211.1 / -18.4 ps against the budgets; no violation, budgets missed
+   boundary timing, mode shift, corner SS
+   boundary timing shift SS: worst setup 2380.2 ps, hold 39.8 ps; top side -144.5 / 11.0 ps, lane side 2215.0 / 25.6 ps against the budgets; no violation, budgets missed
+   boundary timing, mode shift, corner TT
+   boundary timing shift TT: worst setup 2472.4 ps, hold 28.5 ps; top side -5.6 / 16.0 ps, lane side 2279.7 / -1.7 ps against the budgets; no violation, budgets missed
+   boundary timing, mode shift, corner FF
+   boundary timing shift FF: worst setup 2525.9 ps, hold 14.3 ps; top side 75.7 / 5.9 ps, lane side 2315.1 / -18.4 ps against the budgets; no violation, budgets missed
+
+   lane     orient at  set           pins   max   min |   setup     top    lane |    hold     top    lane
+   u_lane0  R0    NW  strip_in   219/219   400     0 |   495.6   -68.0   486.4 |   132.3    34.3    95.7
+   u_lane0  R0    NW  strip_out    18/18   400   -50 |   699.2   163.7   535.4 |    39.8    11.0    27.8
+   u_lane0  R0    NW  scan_in        3/4   770     0 |   310.3    71.6   206.2 |   146.9    58.4    60.6
+   u_lane0  R0    NW  scan_out       3/3   830     0 |   361.2   240.8   111.0 |   154.9    72.6    69.5
+   u_lane1  MY    NE  strip_in   219/219   400     0 |   485.5   -83.7   479.1 |   172.8    43.9   105.6
+   u_lane1  MY    NE  strip_out    18/18   400   -50 |   675.5   130.0   545.5 |    60.2    18.7    35.6
+   u_lane1  MY    NE  scan_in        3/4   770     0 |   300.4   111.6   187.6 |   139.4    54.5    81.4
+   u_lane1  MY    NE  scan_out       3/3   830     0 |   286.0   156.6   125.9 |   217.4   155.1    62.4
+   u_lane2  R180  SE  strip_in   219/219   400     0 |   438.8  -144.5   449.4 |   156.6    39.8   103.4
+   u_lane2  R180  SE  strip_out    18/18   400   -50 |   507.3   -40.6   541.1 |   173.7   131.0    27.9
+   u_lane2  R180  SE  scan_in        3/4   770     0 |   301.8   108.2   188.1 |   130.5    52.5    78.0
+   u_lane2  R180  SE  scan_out       3/3   830     0 |   276.2   151.7   120.9 |   216.4   147.1    60.8
+   u_lane3  MX    SW  strip_in   219/219   400     0 |   486.6   -75.4   477.9 |   123.8    27.6    95.1
+   u_lane3  MX    SW  strip_out    18/18   400   -50 |   752.9   194.9   542.4 |   124.7    91.8    25.6
+   u_lane3  MX    SW  scan_in        3/4   770     0 |   313.5    75.5   205.9 |   142.0    53.3    60.6
+   u_lane3  MX    SW  scan_out       3/3   830     0 |   367.5   245.0   114.2 |   141.5    71.2    70.1
+
+
+The top's side misses setup on the broadcast inputs of every lane (worst
+u_lane2, the south-east lane, whose broadcast registers stand in the west
+half of the strip) and on two outputs of u_lane2. The lane's side misses hold
+at FF by 18.4 ps on ``win_offset``. Every path meets flat.
+
 Our own checks
 --------------
 

@@ -22,14 +22,14 @@ constraints in [doc/constraints.rst](doc/constraints.rst), the clock tree in
 
 ## Release 1.0
 
-This commit is release 1.0. **The design is not signed off at either level.**
+Release 1.0 is commit 4b5f4be. **The design is not signed off at either level.**
 Both levels are routed to GDS with no DRC or LVS violation and have been
 through a whole `signoff` run. The figures below come from one `make signoff`
-on a clean checkout of commit face81b, whose flow, constraints and RTL this
-commit keeps (since then only documents, `signoff/pending`, `runs/` and the
+on a clean checkout of commit face81b, whose flow, constraints and RTL the
+release keeps (since then only documents, `signoff/pending`, `runs/` and the
 Liberty check `scripts/check_liberty.tcl` changed),
 and from a `signoff run --record` and then a `signoff run --release` at both
-levels on that build, in a checkout of this commit.
+levels on that build, in a checkout of commit 4b5f4be.
 
 In the clean checkout's `make signoff`:
 
@@ -48,7 +48,7 @@ In the clean checkout's `make signoff`:
 
 After a `signoff run --record` at each level, which renewed
 [runs/signoff.csv](runs/signoff.csv) with these figures, the release runs
-`signoff run --release` in a checkout of this commit (with the lock beside it)
+`signoff run --release` in a checkout of commit 4b5f4be (with the lock beside it)
 end as follows, since the release bars fail every open item:
 
 - `pme_lane`: SIGNOFF FAIL, 29 checks passed, failed only `goals` (the die
@@ -148,7 +148,8 @@ Open, each with its figure in [signoff/pending](signoff/pending):
 - The lane budgets in the four placements: every crossing path meets flat,
   but the top's share misses by up to 144.5 ps at SS on the east lanes'
   broadcast inputs, and the lane's share by 18.4 ps of hold at FF on
-  `win_offset` ([runs/lane_boundary_timing.rst](runs/lane_boundary_timing.rst)).
+  `win_offset` ([runs/top_release_build.rst](runs/top_release_build.rst); the
+  first build's record is [runs/lane_boundary_timing.rst](runs/lane_boundary_timing.rst)).
 - Mutant survivors that no pin shows: three in the lane and three at the top,
   each with its reason in [tb/README.rst](tb/README.rst).
 

@@ -204,7 +204,7 @@ $(TOP)/9_route.odb: $(TOP)/8_groute.odb flow/detail_route.tcl
 # from the database, so it runs in a session of its own after each stage that changes
 # wires or cells. The second trim changes flavours only, so no wire moves after the
 # arrivals it was measured on.
-TOP_EXTRACTS := $(foreach stage,9_route 10_trim 11_trim,$(TOP)/$(stage).spef)
+TOP_EXTRACTS := $(foreach stage,9_route 10_trim 11_trim 12_eco,$(TOP)/$(stage).spef)
 $(TOP_EXTRACTS): export EXTRACT_STAGE = $(basename $(notdir $@))
 $(TOP_EXTRACTS): $(TOP)/%.spef: $(TOP)/%.odb flow/extract.tcl
 	$(call openroad,pme_top,extract)
@@ -226,11 +226,25 @@ $(TOP)/11_trim.odb: $(TOP)/10_trim.odb $(TOP)/10_trim.spef flow/clock_trim.tcl
 
 $(TOP)/12_eco.odb: export ECO_SOURCE = 11_trim
 $(TOP)/12_eco.odb: export ECO_STAGE = 12_eco
+# Set here too, since a target's variables reach its prerequisites: without it the first
+# pass took the second pass's ECO_CLOCK_SIZING = 0
+$(TOP)/12_eco.odb: export ECO_CLOCK_SIZING = 1
 $(TOP)/12_eco.odb: $(TOP)/11_trim.odb $(TOP)/11_trim.spef flow/eco.tcl
 	$(call openroad,pme_top,eco)
+	@mv $(TOP)/logs/eco.log $(TOP)/logs/eco_12.log
 
-$(TOP)/final.odb: export FINAL_SOURCE = 12_eco
-$(TOP)/final.odb: $(TOP)/12_eco.odb flow/final.tcl
+# The first ECO sizes clock drivers for slew, and its reroute moves their arrivals after
+# its hold repair was measured (-13.7 ps at FF once extracted). A second pass, on the new
+# wires and with every clock cell left as it is, repairs what that left.
+$(TOP)/13_hold.odb: export ECO_SOURCE = 12_eco
+$(TOP)/13_hold.odb: export ECO_STAGE = 13_hold
+$(TOP)/13_hold.odb: export ECO_CLOCK_SIZING = 0
+$(TOP)/13_hold.odb: $(TOP)/12_eco.odb $(TOP)/12_eco.spef flow/eco.tcl
+	$(call openroad,pme_top,eco)
+	@mv $(TOP)/logs/eco.log $(TOP)/logs/eco_13.log
+
+$(TOP)/final.odb: export FINAL_SOURCE = 13_hold
+$(TOP)/final.odb: $(TOP)/13_hold.odb flow/final.tcl
 	$(call openroad,pme_top,final)
 
 $(TOP)/final.gds: $(TOP)/final.odb $(LANE)/final.gds $(LANE)/views/pme_lane.lef

@@ -93,9 +93,15 @@ builds the tap nets, the other gated nets and the ``clk_reg`` net, with
 ``BUFx4`` to ``BUFx12``, clusters of 30 sinks at most 40 um across, and no
 dummy loads. Buffers that drive registers alone are moved back to the centre
 of their registers. A builder net that reaches registers over more than
-45 um hands those registers to the nearest leaf net below the same tap or
-gate, since one such net of 101 um gave a synchronizer flop 150 ps of clock
-slew at TT after routing. Every tree cell is fixed after legalization.
+45 um, or one that also drives the next level's buffers over more than 30 um,
+hands those registers to a leaf net below the same tap or gate, since one
+such net of 101 um gave a synchronizer flop 150 ps of clock slew at TT after
+routing. Each register goes to the nearest leaf net that stays within the
+builder's cluster bounds with it (30 loads, 40 um); the registers that no
+leaf net can take get ``BUFx8`` leaf buffers of their own on the net they
+came from, split like a gated net's sinks. Handed to the nearest leaf net
+regardless, 13 such registers once widened one leaf net to 44 loads over
+95 um and 112 ps of slew at TT. Every tree cell is fixed after legalization.
 
 How it balances
 ---------------
@@ -124,7 +130,12 @@ slew over 60 ps at the pin counted against the choice.
 
 Last, the constraints are read again (the port budgets follow the built tree),
 setup and hold are repaired with the flow's hold margin, and the cells are
-legalized.
+legalized. The top's hold repairs (here, after global routing and in the ECOs)
+may use the kit's delay cells (``HB1xp67`` to ``HB4xp67``, RVT), which the
+platform's list of cells not to use bars with every ``*xp*`` cell: an
+``HB4xp67`` gives 33.8 ps at FF for 0.102 um² against a ``BUFx2``'s 12.8 ps
+for 0.073 um². On the same placed top the stage's hold repair took 407
+``HB4xp67`` (41.5 um²) where it had taken 750 ``BUFx2`` (54.7 um²).
 
 Running it alone
 ----------------
@@ -182,8 +193,21 @@ stage           reads              does
 ``10_trim``     ``9_route``        flavours and sizes, reroutes grown cells
 ``11_trim``     ``10_trim``        flavours only (``TRIM_SIZES=0``), so that
                                    no wire moves after the measurement
-``12_eco``      ``11_trim``        clock slew, setup and hold repair
+``12_eco``      ``11_trim``        clock slew, data slew, setup and hold
+                                   repair
+``13_hold``     ``12_eco``         data slew, setup and hold repair with
+                                   every clock cell left as it is
+                                   (``ECO_CLOCK_SIZING=0``)
 ==============  =================  ===========================================
+
+The first ECO sizes clock drivers for slew, and its reroute moves those
+drivers' arrivals after its hold repair was measured; the second pass
+repairs hold on the new wires and extraction. Each ECO reads the extracted
+SPEF before the constraints and again after them, as sign-off does, since
+the port budgets take their reference pin from the clock arrivals when the
+SDC is read. ``repair_design`` times the nets that it checks without the
+extracted wires, so each ECO also sizes up the driver of every pin over the
+slew limit on the extracted wires.
 
 The second pass is needed because a rerouted net comes back shorter or longer
 than the one the first pass measured. Each pass writes

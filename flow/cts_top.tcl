@@ -590,9 +590,15 @@ foreach inst [$block getInsts] {
 }
 # The builder's clusters are bounded, but a net above them can still reach a register
 # directly: one of 101 um drove a synchronizer flop with 150 ps of clock slew at TT after
-# routing. Registers on a builder net wider than its clusters (40 um) move to the nearest
-# leaf net below the same tap, which keeps their arrival with the other leaves'.
+# routing, and registers on nets that also drive the next level's buffers (46 to 50 um
+# across) read 62 to 64 ps. Such registers move to a leaf net below the same tap, which
+# keeps their arrival with the other leaves'. A leaf net takes them only while it stays
+# within the builder's cluster bounds: handed to the nearest leaf regardless, 13
+# registers widened one leaf net to 44 loads over 95 um and 112 ps of slew at TT. What
+# no leaf net can take gets leaf buffers of its own on the net it came from.
 set builder_span 45.0
+set builder_cluster_size 30
+set builder_cluster_span 40.0
 proc clock_input {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] in {A CLK}} {
@@ -627,37 +633,68 @@ foreach net [$block getNets] {
   }
   set all_loads [loads $net]
   set registers [register_loads $net]
-  if {[llength $registers] > 0 && [sink_span [concat $all_loads [list [driver $net]]]] > $builder_span} {
+  if {[llength $registers] == 0} {
+    continue
+  }
+  set span [sink_span [concat $all_loads [list [driver $net]]]]
+  if {$span > $builder_span || [llength $registers] < [llength $all_loads] && $span > $leaf_span} {
     lappend wide $net
-  } elseif {[llength $registers] > 0 && [llength $registers] == [llength $all_loads]} {
+  } elseif {[llength $registers] == [llength $all_loads]} {
     dict lappend leaf_nets [tap_above $net] $net
   }
 }
-set registers_moved 0
-foreach net $wide {
-  set tap [tap_above $net]
-  if {![dict exists $leaf_nets $tap]} {
-    puts "builder net [$net getName] has no leaf net beside it"
-    continue
-  }
-  foreach iterm [register_loads $net] {
-    lassign [iterm_xy $iterm] x y
-    set nearest {}
-    set distance inf
-    foreach leaf [dict get $leaf_nets $tap] {
-      lassign [centre [[driver $leaf] getInst]] leaf_x leaf_y
-      set here [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
-      if {$here < $distance} {
-        set distance $here
-        set nearest $leaf
-      }
-    }
-    $iterm disconnect
-    $iterm connect $nearest
-    incr registers_moved
+# Each leaf net's points (its driver and loads) and load count, as registers join it
+set leaf_points {}
+dict for {tap nets} $leaf_nets {
+  foreach leaf $nets {
+    dict set leaf_points [$leaf getName] [lmap iterm [concat [loads $leaf] [list [driver $leaf]]] { iterm_xy $iterm }]
   }
 }
-puts "registers moved off wide builder nets: $registers_moved (on [llength $wide] nets)"
+proc points_span {points} {
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  return [dbu_um [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]]
+}
+set registers_moved 0
+set registers_buffered 0
+set own_leaves 0
+foreach net $wide {
+  set tap [tap_above $net]
+  set candidates [expr {[dict exists $leaf_nets $tap] ? [dict get $leaf_nets $tap] : {}}]
+  set orphans {}
+  foreach iterm [register_loads $net] {
+    set point [iterm_xy $iterm]
+    lassign $point x y
+    set order [lsort -real -index 0 [lmap leaf $candidates {
+      lassign [centre [[driver $leaf] getInst]] leaf_x leaf_y
+      list [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}] $leaf
+    }]]
+    set chosen NULL
+    foreach entry $order {
+      set leaf [lindex $entry 1]
+      set points [dict get $leaf_points [$leaf getName]]
+      if {[llength $points] <= $builder_cluster_size && [points_span [concat $points [list $point]]] <= $builder_cluster_span} {
+        set chosen $leaf
+        dict lappend leaf_points [$leaf getName] $point
+        break
+      }
+    }
+    if {$chosen eq "NULL"} {
+      lappend orphans $iterm
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $chosen
+    incr registers_moved
+  }
+  if {[llength $orphans] > 0} {
+    buffer_parts $net $orphans $builder_cluster_size $leaf_span $leaf_buffer clock_own_leaf_$own_leaves
+    incr own_leaves
+    incr registers_buffered [llength $orphans]
+  }
+}
+puts "registers moved off wide builder nets: $registers_moved to leaf nets, $registers_buffered to own leaf buffers (on [llength $wide] nets)"
 
 detailed_placement
 foreach net [list $clock_source $register_net] {
@@ -1042,7 +1079,7 @@ estimate_parasitics -placement
 set tree_runtime [expr {[clock seconds] - $stage_start}]
 
 repair_timing -setup -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -10,16 +10,26 @@ set eco_hold_margin $hold_margin
 
 set source_stage [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "9_route"}]
 set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "10_eco"}]
+# A pass with ECO_CLOCK_SIZING = 0 leaves every clock cell as it is, so that its hold
+# repair is measured on the clock arrivals that it ends with
+set clock_sizing [expr {[info exists ::env(ECO_CLOCK_SIZING)] ? $::env(ECO_CLOCK_SIZING) : 1}]
 read_stage $source_stage {SS FF}
 set ::clock_tree_built 1
+# The port budgets take their reference pin from the clock arrivals when the SDC is read,
+# so the SPEF comes first, as in sign-off, and again after the SDC's loads. Read before
+# the SPEF, the budgets hung on another pin, and input ports that the repair left at +10 ps
+# missed hold by 3.1 ps at FF once extracted.
+foreach corner {SS FF} {
+  read_spef -corner $corner $build_dir/$source_stage.spef
+}
 read_constraints
+foreach corner {SS FF} {
+  read_spef -corner $corner $build_dir/$source_stage.spef
+}
 apply_dont_use
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
 set block [ord::get_db_block]
 set db [ord::get_db]
-foreach corner {SS FF} {
-  read_spef -corner $corner $build_dir/$source_stage.spef
-}
 report_figures ${eco_stage}_before
 
 # Where each cell stands now, so that the nets of what moves can be rerouted
@@ -52,7 +62,7 @@ proc larger_clock_cell {master} {
   }
   return NULL
 }
-foreach round {1 2} {
+foreach round [expr {$clock_sizing ? {1 2} : {}}] {
   set drivers {}
   foreach pin [concat [register_clock_pins $block] [lmap inst [$block getInsts] {
     expr {[string match ICG* [[$inst getMaster] getName]] ? "[$inst getName]/CLK" : [continue]}
@@ -83,8 +93,129 @@ foreach round {1 2} {
 }
 
 repair_design -slew_margin $eco_slew_margin
+
+# repair_design times the nets that it checks on wire-load models (EST-0027), not on the
+# extracted wires: a hold buffer that drove 33.7 fF of wire kept 370 ps of slew at its
+# load against 320. The driver of each pin over the limit on the extracted wires goes up
+# a size, a hold buffer to a BUFx4, in two rounds at most.
+set data_sizes {
+  {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+}
+proc larger_data_cell {master} {
+  global data_sizes db
+  if {![regexp {^([A-Za-z0-9]+)(_ASAP7_75t_.*)$} [$master getName] all size suffix]} {
+    return NULL
+  }
+  if {[string match HB* $size]} {
+    return [$db findMaster BUFx4$suffix]
+  }
+  foreach ladder $data_sizes {
+    set index [lsearch -exact $ladder $size]
+    if {$index >= 0 && $index < [llength $ladder] - 1} {
+      return [$db findMaster [lindex $ladder [expr {$index + 1}]]$suffix]
+    }
+  }
+  return NULL
+}
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -no_line_splits
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line all pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+foreach round {1 2} {
+  set violators [slew_violators]
+  set resized 0
+  foreach name $violators {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+      # The database keeps the brackets of bus bits escaped
+      set iterm [$block findITerm [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$iterm eq "NULL"} {
+      error "eco: no pin $name in the database"
+    }
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
+      continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      set inst [$driver getInst]
+      set larger [larger_data_cell [$inst getMaster]]
+      if {$larger eq "NULL"} {
+        puts "eco: no larger cell for [$inst getName] ([[$inst getMaster] getName]), which drives $name"
+      } else {
+        $inst swapMaster $larger
+        incr resized
+      }
+    }
+  }
+  puts "eco: data slew round $round, [llength $violators] pins over the limit, $resized drivers resized"
+  if {$resized == 0} {
+    break
+  }
+}
 repair_timing -setup -setup_margin $eco_setup_margin -verbose
-repair_timing -hold -hold_margin $eco_hold_margin -verbose
+repair_hold $eco_hold_margin
+
+# repair_timing -hold can stop on an endpoint that it reads worse than the extraction does
+# and undo its buffers (RSZ-0064): one pass stopped at -12.4 ps on an SI pin that read
+# +7.6 ps extracted, with 5 of 266 endpoints mended. The pass that leaves the clock as it
+# is ends with its own repair: each endpoint still under the hold margin gets the
+# smallest delay cell that covers its deficit at FF, inserted at the pin, where its
+# setup slack allows twice that cell's delay and 20 ps more, in three rounds at most.
+if {!$clock_sizing} {
+  set pin_hold_cells {}
+  foreach {cell delay} {HB1xp67 11.6 HB2xp67 18.2 HB3xp67 25.6 HB4xp67 33.8} {
+    lappend pin_hold_cells [list ${cell}_ASAP7_75t_R $delay]
+  }
+  set pin_hold_count 0
+  foreach round {1 2 3} {
+    set ends [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
+      -slack_max [expr {$eco_hold_margin - 0.5}]]
+    # Path ends go stale once a cell is inserted, so their pins and deficits come first
+    set needs [lmap end $ends {
+      list [get_property $end endpoint] [expr {$eco_hold_margin - [get_property $end slack]}]
+    }]
+    set added 0
+    set skipped 0
+    foreach need $needs {
+      lassign $need pin deficit
+      set choice [lindex $pin_hold_cells end]
+      foreach entry $pin_hold_cells {
+        if {[lindex $entry 1] >= $deficit} {
+          set choice $entry
+          break
+        }
+      }
+      lassign $choice cell delay
+      set setup [get_property $pin slack_max]
+      if {![string is double -strict $setup] || $setup < 2 * $delay + 20} {
+        incr skipped
+        continue
+      }
+      unset_dont_use [get_lib_cells $cell]
+      insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_pin_hold_$pin_hold_count \
+        -net_name eco_pin_hold_net_$pin_hold_count
+      set_dont_use [get_lib_cells $cell]
+      incr pin_hold_count
+      incr added
+    }
+    puts "eco: pin hold round $round, [llength $needs] endpoints under the margin, $added delay cells, $skipped left for setup"
+    if {$added == 0} {
+      break
+    }
+  }
+}
 
 # Lane scan inputs: flat timing across both levels read their hold up to 46 ps worse at FF
 # than the lane's view does (u_lane3 scan_in[2]: 37.6 ps in the view, -8.1 ps flat), so

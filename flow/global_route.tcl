@@ -29,7 +29,7 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build_d
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_setup_margin -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_hold $hold_margin
 if {[info exists route_repair_after_hold] && $route_repair_after_hold} {
   repair_design -slew_margin $route_slew_margin -cap_margin $cap_margin
 }

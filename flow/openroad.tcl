@@ -44,6 +44,19 @@ proc read_stage {stage corners} {
   read_db $build_dir/$stage.odb
 }
 
+# Hold repair, with the kit's delay cells where a level names them: the dont-use list bars
+# every *xp* cell, and they give 2.6 times a BUFx2's delay at FF for 1.4 times its area
+proc repair_hold {margin} {
+  global hold_cells
+  if {[info exists hold_cells]} {
+    unset_dont_use [get_lib_cells $hold_cells]
+  }
+  repair_timing -hold -hold_margin $margin -verbose
+  if {[info exists hold_cells]} {
+    set_dont_use [get_lib_cells $hold_cells]
+  }
+}
+
 proc apply_dont_use {} {
   global dont_use_cells
   set_dont_use [get_lib_cells $dont_use_cells]

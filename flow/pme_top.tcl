@@ -44,6 +44,8 @@ set place_density 0.65
 # Global route: capacity kept back on every layer for the detailed router
 set routing_adjustment 0.25
 set hold_margin 10.0
+# Hold repair may use the kit's delay cells
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Repair after global route keeps margins for what extraction adds. The first routed
 # top lost 38 ps of setup from global route to extraction, and its long nets in the

@@ -207,7 +207,15 @@ SPEF before the constraints and again after them, as sign-off does, since
 the port budgets take their reference pin from the clock arrivals when the
 SDC is read. ``repair_design`` times the nets that it checks without the
 extracted wires, so each ECO also sizes up the driver of every pin over the
-slew limit on the extracted wires.
+slew limit on the extracted wires. The second pass ends with a hold repair of
+its own, since ``repair_timing -hold`` can stop on an endpoint that it reads
+worse than the extraction does and undo its buffers: each endpoint still
+under the margin gets the smallest delay cell that covers its deficit,
+inserted at the pin, where its setup slack allows. In the build of commit
+de442cf that repair ran after ``repair_timing -hold`` had stopped and found
+one endpoint under the margin, and hold ended at +2.8 ps at FF in the flat
+timing, under the 10 ps margin (run record "Top: clock-stage split, delay
+cells and a second ECO pass").
 
 The second pass is needed because a rerouted net comes back shorter or longer
 than the one the first pass measured. Each pass writes

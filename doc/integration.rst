@@ -9,9 +9,10 @@ field SRAMs and the clock tree root. The ports and registers are in
 :doc:`interface`, and the timing constraints and their reasons in
 :doc:`constraints`.
 
-Positions, latencies and drops below were read from the routed build of
-commit face81b. The latencies and the drops will change with the build that
-closes the open items, and are updated from it.
+Positions and drops below were read from the routed build of commit
+face81b, and the port latencies from that of commit de442cf, which has the
+same floorplan and lane. The latencies and the drops will change with the
+build that closes the open items, and are updated from it.
 
 Pin map
 -------
@@ -61,14 +62,14 @@ take the ``in_*``, ``out_*`` and ``scan_*`` ports that same latency after the
 ``clk`` pin, at every corner, and the registers of the ``reg_*`` ports the
 corresponding latency after the ``clk_reg`` pin. In effect the SoC's tree takes
 each clock pin as a sink with the insertion delay below. The figures are the
-mean arrival at the port registers in the routed build of commit face81b, from
+mean arrival at the port registers in the routed build of commit de442cf, from
 its sign-off clock check.
 
 ==========  ==============  ======  ======  ======  ======================
 clock       port registers  SS      TT      FF      spread about the mean
 ==========  ==============  ======  ======  ======  ======================
-clk         338             482 ps  369 ps  307 ps  within 20 ps
-clk_reg     82              119 ps  85 ps   67 ps   within 11 ps
+clk         338             494 ps  378 ps  314 ps  within 24 ps
+clk_reg     82              117 ps  85 ps   67 ps   within 11 ps
 ==========  ==============  ======  ======  ======  ======================
 
 The plan gave 450 to 520 ps for ``clk`` at SS. The Liberty views of the
@@ -197,7 +198,7 @@ and 4.70% on VSS, each at a lane's centre, because it takes each lane as one
 node that draws the lane's whole current. Our own check spreads the lane's
 current evenly along its M5 straps, with the same resistances, bumps and
 powers (run record "Top: static drop with the lane current spread"). The
-figures are from the build of commit face81b.
+builds of commits face81b and de442cf give the same figures.
 
 =====================================  ======  ======  =======
 figure                                 VDD     VSS     limit
@@ -343,13 +344,12 @@ Items not signed off
 --------------------
 
 These items stand open. The top's figures are from the build of commit
-face81b and our own checks on it, the lane's from the routed lane and its
-floorplan trials. The top's ``signoff`` run fails on hold and on the slew of
-one data pin, and is open on the clock slew, the static drop and the die area.
-Its record check failed in that run as well, because the cell area, the setup
-slack and the wire length had moved from the recorded figures, and a run with
-``--record`` then renewed them. The lane's run is open only
-on its die area. The lane outline stays standing at 101.3 x 156.3 um.
+de442cf and our own checks on it, the lane's from the routed lane (the same
+lane as in the build of commit face81b) and its floorplan trials. The top's
+``signoff`` run is open on the static drop, the lane's open verdict and the
+die area; its hold, clock slew and data slew, which failed in the build of
+commit face81b, now pass. The lane's run is open only on its die area. The
+lane outline stays standing at 101.3 x 156.3 um.
 
 .. list-table::
    :header-rows: 1
@@ -358,54 +358,25 @@ on its die area. The lane outline stays standing at 101.3 x 156.3 um.
    * - item
      - figure
      - limit or plan
-   * - top hold (sign-off)
-     - 12.8 ps short at SS, 12.9 ps at TT and 13.7 ps at FF in both modes, on
-       46 to 53 endpoints. At FF, 52 of them are scan inputs of ``u_field``
-       registers fed straight from another register's output, and one is the
-       data input of ``fill_beat[2]``. The ECO sizes 46 clock drivers up for
-       slew before it repairs hold, on the old wires, and its reroute then
-       moves those drivers' arrivals by up to 24 ps. A second ECO pass on a
-       copy of this build takes the flow's hold figure to -1.4 ps (run record
-       "Top: hold after the ECO").
-     - 0 ps
-   * - top clock slew at TT (sign-off)
-     - 15 of 3,829 register clock pins over, worst 112.4 ps on ``busy`` (a
-       leaf net of the tree builder with 44 registers over 95 x 15 um), and
-       62.1 ps and 64.4 ps on two nets of 8 and 15 loads over about
-       46 x 42 um. The clock stage now splits gated nets by span and hands the
-       registers of builder nets wider than 45 um to the nearest leaf net.
-       That took the worst pin down from 150.1 ps, but the registers it moved
-       all joined one leaf net and widened it.
-     - 60 ps
-   * - top data pin slew at SS (sign-off)
-     - one pin over, the D input of ``u_field.u_channel0.word[180]`` at
-       370.1 ps, left by the ECO's reroute
-     - 320 ps
    * - top static drop (sign-off IR check, a limit of the tool)
      - 4.69% VDD, 4.70% VSS at the lanes' centres, with each lane at one node.
        Spread along the lane's straps, 0.75% and 1.71%, and 1.05% and 2.00%
        with the lane's 0.29%.
      - 2.0% top, 2.5% together
    * - clock skew over every flop and SRAM (our own check, after extraction)
-     - 151.7 ps SS, 113.6 TT, 102.9 FF. The lane's own tree spreads its
+     - 143.2 ps SS, 119.8 TT, 107.4 FF. The lane's own tree spreads its
        registers over 79.6 ps and the strip's local trees spread theirs over
-       87.8 ps below the taps. The taps and lane pins are within 11.9 ps of each
-       other after the two trim passes.
+       90.7 ps below the taps; the lane's SRAMs lead their registers by
+       61.0 ps. The taps and lane pins are within 9.5 ps of each other after
+       the two trim passes.
      - 100 ps, and 30 ps below a tap or lane pin
-   * - top hold buffers (our own check)
-     - 11.5% of the top's cell area (4,534 cells, 330.7 of 2,883.6 um²), up
-       from 9.3% in the previous build. The strip's registers are now padded
-       below their taps to the lane's true latency (227.8 ps at SS, where
-       182.6 ps was used before), which leaves 87.8 ps of spread below the taps
-       for hold repair to cover.
-     - under 10%
    * - lane port budgets in the four placements (our own check)
      - Every path across a lane edge meets in the flat timing, but the split
        of the budgets does not hold in every placement. The top's side misses
-       setup at SS by up to 144.5 ps, on broadcast inputs of all four lanes
-       (worst ``ctl_reverse`` of u_lane2) and on two outputs of u_lane2. The
-       placer put the broadcast registers in the west half of the strip. The
-       lane's side misses hold at FF by up to 18.4 ps on ``win_offset``.
+       setup at SS by up to 107.4 ps (144.5 ps in the build of commit
+       face81b), on broadcast inputs of the lanes (worst u_lane2) and on two
+       outputs of u_lane2. The lane's side misses hold at FF by up to 18.6 ps
+       on ``win_offset``.
      - 0 ps on each side
    * - lane Liberty views against the lane's own timing
      - one arc of 938 outside the limit at each corner, the rising clock to

@@ -44,6 +44,11 @@ top, release build        global       98.4             0.0                -62.8
 top, release build        detailed     204.1            0.0                -28.5            2833  19,461  `top_release_build`_
 top, release build        final        84.1             0.0                -13.7            2884  20,130  `top_release_build`_
 top, second ECO pass      final        84.0             0.0                -1.4             2897  20,299  `top_hold_eco`_
+top, wire limit trial     detailed     129.4            0.0                6.3              2453  14,318  `top_wire_limit_trial`_
+top, ECO rebuild          clock tree   94.6             0.0                10.0             2413  14,511  `top_eco_rebuild`_
+top, ECO rebuild          global       23.9             0.0                -25.1  0         2742  17,440  `top_eco_rebuild`_
+top, ECO rebuild          detailed     98.2             0.0                -27.9            2742  17,440  `top_eco_rebuild`_
+top, ECO rebuild          final        33.9             0.0                2.8              2774  17,744  `top_eco_rebuild`_
 ========================  ===========  ===============  =================  =====  ========  ====  ======  ========================
 
 From the routed rows on, slack is with propagated clocks; the extracted row
@@ -88,3 +93,5 @@ macros rather than by the 53% utilization (see `lane_reference_sram`_).
 .. _lane_lying_trial: lane_lying_trial.rst
 .. _top_release_build: top_release_build.rst
 .. _top_hold_eco: top_hold_eco.rst
+.. _top_wire_limit_trial: top_wire_limit_trial.rst
+.. _top_eco_rebuild: top_eco_rebuild.rst

@@ -20,81 +20,69 @@ constraints in [doc/constraints.rst](doc/constraints.rst), the clock tree in
 [doc/checks.rst](doc/checks.rst) and the review table in
 [doc/design_review.rst](doc/design_review.rst).
 
-## Release 1.0
+## Status
 
-Release 1.0 is commit 4b5f4be. **The design is not signed off at either level.**
-Both levels are routed to GDS with no DRC or LVS violation and have been
-through a whole `signoff` run. The figures below come from one `make signoff`
-on a clean checkout of commit face81b, whose flow, constraints and RTL the
-release keeps (since then only documents, `signoff/pending`, `runs/` and the
-Liberty check `scripts/check_liberty.tcl` changed),
-and from a `signoff run --record` and then a `signoff run --release` at both
-levels on that build, in a checkout of commit 4b5f4be.
+**The design is not signed off at either level.** Both levels are routed to
+GDS with no DRC or LVS violation. The figures below come from one
+`make signoff` of commit de442cf, run in a checkout of it after release 1.0:
+the top was rebuilt from synthesis with the flow changes of that commit (the
+clock stage's split of wide nets, delay cells for hold, and a second ECO pass
+that repairs hold on the rerouted wires; see
+[runs/top_eco_rebuild.rst](runs/top_eco_rebuild.rst)). The lane's files came
+from the release build, since a rebuild of the lane with the new scripts gave
+the same DEF and netlist byte for byte. Our own checks ran on the same build.
 
-In the clean checkout's `make signoff`:
+- The lane ends SIGNOFF OPEN with 29 checks passed. Its only open item is the
+  die-area goal (15,837 um2 against 13,000), since the lane stands at 31.2%
+  start utilization: three floorplans toward the specification's 53% were
+  tried and none routes ([runs/lane_lying_trial.rst](runs/lane_lying_trial.rst)).
+- The top ends SIGNOFF FAIL with 26 checks passed in the plain run, whose
+  only failed check is `record`, since the figures moved from release 1.0's.
+  A `signoff run --record` on the same build, which renewed
+  [runs/signoff.csv](runs/signoff.csv), ends SIGNOFF OPEN with 26 passed.
+  Open are the static IR drop (a `tool:` row), the lane's open verdict
+  (`levels`) and the die-area goal (87,165 um2 against 82,100). Hold, clock
+  slew and data slew pass in both modes at every corner.
 
-- The lane ends SIGNOFF OPEN with 28 checks passed (the lock check has no
-  lock beside a fresh clone and is not applicable there). Its only open item
-  is the die-area goal (15,837 um2 against 13,000), since the lane stands at
-  31.2% start utilization: three floorplans toward the specification's 53%
-  were tried and none routes ([runs/lane_lying_trial.rst](runs/lane_lying_trial.rst)).
-- The top ends SIGNOFF FAIL with 22 checks passed. It misses hold by 12.8 to
-  13.7 ps on 46 to 53 endpoints at every corner, and one data pin is over the
-  slew limit at SS (370.1 ps against 320). Open and listed are the clock slew
-  at TT (15 of 3,829 register clock pins, worst 112.4 ps), the static IR drop
-  (a `tool:` row), the die-area goal (87,165 um2 against 82,100) and the lane's
-  open verdict. The `record` check failed because the figures moved from the
-  previous build.
-
-After a `signoff run --record` at each level, which renewed
-[runs/signoff.csv](runs/signoff.csv) with these figures, the release runs
-`signoff run --release` in a checkout of commit 4b5f4be (with the lock beside it)
-end as follows, since the release bars fail every open item:
-
-- `pme_lane`: SIGNOFF FAIL, 29 checks passed, failed only `goals` (the die
-  area).
-- `pme_top`: SIGNOFF FAIL, 24 checks passed, failed `slack` (hold),
-  `electrical` (one data pin's slew), `clocks` (clock slew at TT), `ir` (the
-  `tool:` row), `levels` (the lane's open verdict) and `goals` (the die area).
-
-Every figure in the table below was compared with these runs and with our own
-checks in the clean checkout's `make signoff`, and they agree. `make handoff`
-on the same build collected 67 files with their manifest.
-
-Every miss is in [signoff/pending](signoff/pending) with its figure and cause.
+Release 1.0 is commit 4b5f4be, signed off at neither level; its figures and
+exit reports are in [runs/top_release_build.rst](runs/top_release_build.rst).
+Since then the top's hold (-13.7 ps), clock slew (15 pins over) and one data
+pin's slew have been closed, and its hold buffers fell from 11.5% to 7.9% of
+cell area. Every miss is in [signoff/pending](signoff/pending) with its
+figure and cause.
 
 ## Targets and results
 
-Unless a row says otherwise, each figure is from the clean `make signoff` of
-commit face81b: `signoff` at each level, or the named make target of our own
-checks on the same build. Slack is signoff's, after extraction, at every mode
-and corner.
+Unless a row says otherwise, each figure is from the `make signoff` of
+commit de442cf described above: `signoff` at each level, or the named make
+target of our own checks on the same build. Slack is signoff's, after
+extraction, at every mode and corner.
 
 | target | specification | measured | from |
 |---|---|---|---|
 | core clock, lane | 1176 ps, every mode and corner | setup +69.3 ps (func SS), hold +2.2 ps (FF); shift +2188.6 / +2.2 ps | signoff, lane |
-| core clock, top | 1176 ps, every mode and corner | setup +84.1 ps (func SS); hold -12.8 ps SS, -12.9 TT, -13.7 FF in both modes (missed) | signoff, top |
-| flat timing across both levels | no violation | setup +69.3 ps (func SS); hold -12.8 ps SS, -13.7 ps FF (missed); across the lane edges hold is at least +14.3 ps | `make flat-timing` |
-| lane budgets in four placements | each side within its budget | every crossing path meets; top side -144.5 ps setup at SS, lane side -18.4 ps hold at FF (missed) | `make boundary-timing` |
+| core clock, top | 1176 ps, every mode and corner | setup +33.2 ps (func SS, `in_valid` to `u_stream_in.count[0]`); hold +10.4 ps SS, +14.4 TT, +9.9 FF in both modes | signoff, top |
+| flat timing across both levels | no violation | setup +30.9 ps (func SS); hold +10.4 ps SS, +14.4 TT, +2.8 FF; across the lane edges hold is at least +18.0 ps | `make flat-timing`, `make boundary-timing` |
+| lane budgets in four placements | each side within its budget | every crossing path meets; top side -107.4 ps setup at SS, lane side -18.6 ps hold at FF (missed) | `make boundary-timing` |
 | steady throughput | at least 485.5 Mpixel/s | 486.04 Mpixel/s | signoff bench, run `workload` |
 | whole-pass throughput | at least 484.0 Mpixel/s | 484.75 Mpixel/s | signoff bench, run `workload` |
 | lane cells | about 21,000 (ceiling 42,000) | 15,324 synthesized, 17,392 routed | signoff, lane |
-| top cells | about 13,500 (ceiling 27,000) | 13,561 synthesized, 20,130 routed | signoff, top |
+| top cells | about 13,500 (ceiling 27,000) | 13,561 synthesized, 17,744 routed | signoff, top |
 | lane start utilization | 53% | 31.2% (missed) | `make physical-targets`, lane floorplan trials |
 | die area | lane at most 13,000 um2, top at most 82,100 um2 | lane 15,837, top 87,165 (missed) | signoff goals |
 | lane outline | 1.4:1, about 95 x 133 um | 101.3 x 156.3 um, 1.54:1 | signoff, lane |
 | die | about 205 x 370 um | 209.1 x 416.9 um | signoff, top |
-| tap spread | at most 15 ps | 11.9 ps SS, 7.3 TT, 6.5 FF | `make clock-targets` |
-| insertion delay | at most 595 ps | 550.8 ps SS, 421.6 TT, 356.5 FF | `make clock-targets` |
-| clock skew, flops and SRAMs | at most 100 ps | 151.7 ps SS, 113.6 TT, 102.9 FF (missed) | `make clock-targets` |
-| clock slew at register pins | at most 60 ps at TT | top: 15 of 3,829 pins over, worst 112.4 ps (missed); lane 20.6 ps | signoff clocks |
-| data slew | at most 320 ps | top: one pin at 370.1 ps at SS (missed); lane met | signoff electrical |
-| hold buffers | under 10% of cell area | lane 3.9%, top 11.5% (missed) | `make physical-targets` |
-| SLVT share | at most 25% of cells | lane 8.7%, top 4.7% | `make physical-targets` |
-| idle standard-cell power | at most 15% of full load | 4.0% (1.037 of 26.004 mW at TT) | `make idle-power` |
+| tap spread | at most 15 ps | 9.5 ps SS, 4.3 TT, 3.9 FF | `make clock-targets` |
+| insertion delay | at most 595 ps | 558.7 ps SS, 438.7 TT, 370.7 FF | `make clock-targets` |
+| clock skew, flops and SRAMs | at most 100 ps | 143.2 ps SS, 119.8 TT, 107.4 FF (missed) | `make clock-targets` |
+| clock slew at register pins | at most 60 ps at TT | top: worst 51.0 ps, none of 3,829 pins over; lane 20.6 ps | signoff clocks |
+| data slew | at most 320 ps | top: worst 316.3 ps at SS; lane met | signoff electrical |
+| hold buffers | under 10% of cell area | lane 3.9%, top 7.9% (2,173 cells, 219.8 of 2,773.5 um2) | `make physical-targets` |
+| SLVT share | at most 25% of cells | lane 8.7%, top 5.1% | `make physical-targets` |
+| idle standard-cell power | at most 15% of full load | 4.2% (1.097 of 26.015 mW at TT) | `make idle-power` |
 | static IR drop | 0.5% lane, 2.0% top, 2.5% together | lane 0.29%; top 4.69% VDD, 4.70% VSS by signoff (open, `tool:`); top 0.75% VDD, 1.71% VSS with the lanes' current along their straps, 1.05% and 2.00% with the lane | signoff ir, `make ir-sum` ([record](runs/top_ir_spread.rst)) |
-| lane Liberty against the lane | within 5 ps or 3% | 937 of 938 arcs; `win_offset[10]` clock-to-output 12.5 ps short at SS (missed) | `make liberty-check` ([record](runs/lane_views_parasitics.rst)) |
-| hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels, with a manifest | 67 files; both LEFs match their GDS; the lane Liberty matches the committed views, and its check against the lane misses on the one arc above | `make handoff` on the release build |
+| lane Liberty against the lane | within 5 ps or 3% | 937 of 938 arcs; `win_offset[10]` clock-to-output 12.5 ps short at SS (missed) | `make liberty-check` on the release build, whose lane this build keeps ([record](runs/lane_views_parasitics.rst)) |
+| hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels, with a manifest | 67 files; both LEFs match their GDS; the lane Liberty matches the committed views, and its check against the lane misses on the one arc above | `make handoff` on the release build (not run on this build) |
 | scan shift | every chain | 3 lane chains of 632, 3 top chains of 1,246 to 1,247 and 84 on `clk_reg`, all pass | `make scan-sim` |
 | four-state | no X or Z on outputs after reset | pass | `make four-state` |
 | coverage | 90% of lines and branches | lane 100% / 100%, top 100% / 99.6% | signoff coverage |
@@ -111,31 +99,25 @@ placement and shifted through in our own simulation; both levels routed with
 no violations, with GDS, LEF, Liberty at SS, TT and FF, netlist and SPEF
 (`make handoff` collects them with a manifest); the lane's views written from
 its extracted parasitics; the top's scripted H-tree with two trim passes after
-routing, which bring the tap spread within 15 ps at every corner; insertion
-delay, SLVT share, idle power, our IR sum and the four-state run.
+routing, which bring the tap spread within 15 ps at every corner; the top's
+timing in every mode and corner, flat and in signoff; the top's clock slew at
+TT and data slew; hold buffers under 10% at both levels; insertion delay,
+SLVT share, idle power, our IR sum and the four-state run.
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
-- Hold at the top, 12.8 to 13.7 ps on 46 to 53 endpoints. The ECO sizes clock
-  drivers up for slew and repairs hold on the old wires, and its reroute then
-  moves those arrivals. A second ECO pass on a copy of the build reaches
-  -1.4 ps at FF and +8.1 ps at SS ([runs/top_hold_eco.rst](runs/top_hold_eco.rst));
-  the hold repair must run on the rerouted wires.
-- Hold buffers at the top, 11.5% of cell area. The strip's registers are now
-  padded to the lane's true latency, and 87.8 ps of spread below the taps is
-  left for hold repair.
-- Clock skew, 151.7 ps at SS against 100. The lane's own tree spreads its
-  registers over 79.6 ps and the strip's local trees over 87.8 ps, against a
-  budget of 30 ps below the taps.
-- The top's clock slew at TT on 15 pins, worst 112.4 ps. The clock stage now
-  splits wide nets, but the registers it moves all join the nearest leaf net,
-  which then spans 95 um.
-- One data pin over the slew limit at SS after the ECO's reroute.
+- Clock skew, 143.2 ps at SS against 100. The lane's own tree spreads its
+  registers over 79.6 ps and the strip's local trees over 90.7 ps, against a
+  budget of 30 ps below the taps, and the lane's SRAMs lead their registers
+  by 61.0 ps against 50 (47.4 ps at the top).
 - The top's static IR drop by `signoff`, 4.69% and 4.70%, where the check
   takes each lane's 45.8 mW at one node although the lane's abstract shows
-  all its straps; a `tool:` row, also with signoff 1.6d. Our own check
-  spreads the current along the straps: 0.75% VDD and 1.71% VSS at the top,
-  2.00% with the lane against 2.5% ([runs/top_ir_spread.rst](runs/top_ir_spread.rst)).
+  all its straps; a `tool:` row. Our own check spreads the current along the
+  straps: 0.75% VDD and 1.71% VSS at the top, 2.00% with the lane against 2.5%
+  ([runs/top_ir_spread.rst](runs/top_ir_spread.rst)). In a top run started
+  before the lane's run had written its report, the same check took each lane
+  at 0 W and passed at 0.59%; the figures here are from a run after the
+  lane's.
 - The lane's 53% start, its 1.4:1 lying outline and both die-area goals. The
   standing block reaches about 45% and does not route
   ([runs/lane_floorplan_trial.rst](runs/lane_floorplan_trial.rst)), and two
@@ -146,12 +128,19 @@ Open, each with its figure in [signoff/pending](signoff/pending):
 - One arc of the lane's Liberty, the clock-to-output of `win_offset[10]`,
   12.5 ps short of the lane's own timing at SS.
 - The lane budgets in the four placements: every crossing path meets flat,
-  but the top's share misses by up to 144.5 ps at SS on the east lanes'
-  broadcast inputs, and the lane's share by 18.4 ps of hold at FF on
-  `win_offset` ([runs/top_release_build.rst](runs/top_release_build.rst); the
-  first build's record is [runs/lane_boundary_timing.rst](runs/lane_boundary_timing.rst)).
+  but the top's share misses by up to 107.4 ps at SS on broadcast inputs,
+  and the lane's share by 18.6 ps of hold at FF on `win_offset`. A limit on
+  wire length at the top's placement bought 47 ps on the broadcast wires for
+  6.8% more cell area and was not taken
+  ([runs/top_wire_limit_trial.rst](runs/top_wire_limit_trial.rst)).
 - Mutant survivors that no pin shows: three in the lane and three at the top,
   each with its reason in [tb/README.rst](tb/README.rst).
+
+Weaknesses found in this build, not misses: the top's flat hold at FF is
++2.8 ps, under the ECO's 10 ps margin, because the second ECO pass's own
+delay-cell repair ran after `repair_timing -hold` had stopped on an endpoint
+that it misreads; and the worst data slew is 316.3 ps against 320
+([runs/top_eco_rebuild.rst](runs/top_eco_rebuild.rst)).
 
 ## RTL freeze
 
@@ -187,14 +176,18 @@ session of its own, netlist and SPEF; the SDC is `constraints/`), runs
 `signoff` in full at both levels and then our own checks (`scan-sim`,
 `four-state`, `flat-timing`, `clock-targets`, `physical-targets`,
 `idle-power`, `ir-sum`). After the top's detailed route come two clock trim
-passes (`flow/clock_trim.tcl`) and a scripted timing ECO (`flow/eco.tcl`),
-each on the extraction of the stage before (`flow/extract.tcl`). The lane's
+passes (`flow/clock_trim.tcl`) and two passes of a scripted timing ECO
+(`flow/eco.tcl`; the second leaves the clock alone and repairs hold on the
+rerouted wires), each on the extraction of the stage before
+(`flow/extract.tcl`). The top's `signoff` run must start after the lane's has
+written its report, which the top's IR and levels checks read. The lane's
 stages run at 6 threads and the top's at 10 (`LANE_THREADS`, `TOP_THREADS`),
 the counts that made the figures above, since placement and routing repeat
 exactly only at a fixed count. The clean run of commit face81b took about
 3 hours to the top's views on this machine, beside other runs: the lane's
 detailed route took 45 minutes, and the top's global route 21, detailed route
-41, first trim 28 and ECO 29. `make handoff` then collects both levels' views with a manifest,
+41, first trim 28 and ECO 29. In the build of commit de442cf the top's global
+route took 11 minutes, detailed route 34, first trim 24 and each ECO pass 25. `make handoff` then collects both levels' views with a manifest,
 and `make liberty-check` and `make boundary-timing` give the lane's Liberty
 against the lane and the lane budgets in the four placements.
 

@@ -81,8 +81,8 @@ extraction, at every mode and corner.
 | SLVT share | at most 25% of cells | lane 8.7%, top 5.1% | `make physical-targets` |
 | idle standard-cell power | at most 15% of full load | 4.2% (1.097 of 26.015 mW at TT) | `make idle-power` |
 | static IR drop | 0.5% lane, 2.0% top, 2.5% together | lane 0.29%; top 4.69% VDD, 4.70% VSS by signoff (open, `tool:`); top 0.75% VDD, 1.71% VSS with the lanes' current along their straps, 1.05% and 2.00% with the lane | signoff ir, `make ir-sum` ([record](runs/top_ir_spread.rst)) |
-| lane Liberty against the lane | within 5 ps or 3% | 937 of 938 arcs; `win_offset[10]` clock-to-output 12.5 ps short at SS (missed) | `make liberty-check` on the release build, whose lane this build keeps ([record](runs/lane_views_parasitics.rst)) |
-| hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels, with a manifest | 67 files; both LEFs match their GDS; the lane Liberty matches the committed views, and its check against the lane misses on the one arc above | `make handoff` on the release build (not run on this build) |
+| lane Liberty against the lane | within 5 ps or 3% | 937 of 938 arcs; `win_offset[10]` clock-to-output 12.5 ps short at SS (missed) | `make liberty-check` in `make handoff` ([record](runs/lane_views_parasitics.rst)) |
+| hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels, with a manifest | 67 files; both LEFs match their GDS; the lane Liberty matches the committed views, and its check against the lane misses on the one arc above (12.5 ps at SS) | `make handoff` |
 | scan shift | every chain | 3 lane chains of 632, 3 top chains of 1,246 to 1,247 and 84 on `clk_reg`, all pass | `make scan-sim` |
 | four-state | no X or Z on outputs after reset | pass | `make four-state` |
 | coverage | 90% of lines and branches | lane 100% / 100%, top 100% / 99.6% | signoff coverage |

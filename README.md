@@ -23,9 +23,11 @@ constraints in [doc/constraints.rst](doc/constraints.rst), the clock tree in
 ## Status
 
 **The design is not signed off at either level.** Both levels are routed to
-GDS with no DRC or LVS violation. The figures below come from one
-`make signoff` of commit de442cf, run in a checkout of it after release 1.0:
-the top was rebuilt from synthesis with the flow changes of that commit (the
+GDS with no DRC or LVS violation. The figures below come from a build of
+commit de442cf by `make signoff` in a checkout of it, after release 1.0 (its
+top chain was started three times, and the `signoff` runs and our own checks
+were then run by their own make targets, the top's run after the lane's; see
+the record): the top was rebuilt from synthesis with the flow changes of that commit (the
 clock stage's split of wide nets, delay cells for hold, and a second ECO pass
 that repairs hold on the rerouted wires; see
 [runs/top_eco_rebuild.rst](runs/top_eco_rebuild.rst)). The lane's files came

@@ -69,9 +69,11 @@ the lane with this commit's scripts, to ``final.odb`` at 6 threads in a
 folder of its own, gave the same ``final.def`` and ``final.v`` byte for byte
 (the scripts changed only where the top's settings are read). A first
 attempt's first ECO pass ran without clock sizing (the Makefile finding
-above) and was stopped after it; a second stopped after its detailed route on
-a line of ``flow/eco.tcl`` that had been edited while it ran, since OpenROAD
-reads the script as it goes. The third ran the chain to the end. Flow figures
+above) and was stopped after it; a second stopped at once with EST-0104
+(above); a third stopped after its detailed route on a line of
+``flow/eco.tcl`` that had been edited while it ran, since OpenROAD reads the
+script as it goes. The fourth ran the chain from the first ECO to the end,
+with the files of commit de442cf. Flow figures
 at SS with the flow's own timing (hold at FF):
 
 ==================  ======  =======  ======  =====================================

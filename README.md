@@ -25,7 +25,7 @@ constraints in [doc/constraints.rst](doc/constraints.rst), the clock tree in
 **The design is not signed off at either level.** Both levels are routed to
 GDS with no DRC or LVS violation. The figures below come from a build of
 commit de442cf by `make signoff` in a checkout of it, after release 1.0 (its
-top chain was started three times, and the `signoff` runs and our own checks
+top chain was started four times from its first ECO, and the `signoff` runs and our own checks
 were then run by their own make targets, the top's run after the lane's; see
 the record): the top was rebuilt from synthesis with the flow changes of that commit (the
 clock stage's split of wide nets, delay cells for hold, and a second ECO pass

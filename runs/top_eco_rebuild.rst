@@ -57,8 +57,9 @@ Two findings on the way, both fixed before the build below:
   ends with its own repair: each endpoint still under the margin gets the
   smallest delay cell that covers its deficit at FF, at the pin, where its
   setup slack allows. On the copy above with a 12 ps margin it inserted 105
-  delay cells in two rounds and left every endpoint at 11.5 ps or more, with
-  setup unchanged at +84.2 ps.
+  delay cells in two rounds and left every endpoint at 11.5 ps or more by
+  the session's own timing (not extracted, nothing written), with setup
+  unchanged at +84.2 ps.
 
 The rebuild
 -----------

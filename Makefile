@@ -70,7 +70,7 @@ $(LANE)/6_dplace.odb: $(LANE)/5_stitch.odb flow/detail_place.tcl
 $(LANE)/7_groute.odb: $(LANE)/6_dplace.odb flow/route_trial.tcl
 	$(call openroad,pme_lane,route_trial)
 
-$(LANE)/7_cts.odb: $(LANE)/6_dplace.odb flow/cts_lane.tcl
+$(LANE)/7_cts.odb: $(LANE)/6_dplace.odb flow/cts_lane.tcl flow/clock_balance.tcl
 	$(call openroad,pme_lane,cts_lane)
 
 $(LANE)/8_groute.odb: $(LANE)/7_cts.odb flow/global_route.tcl
@@ -79,7 +79,20 @@ $(LANE)/8_groute.odb: $(LANE)/7_cts.odb flow/global_route.tcl
 $(LANE)/9_route.odb: $(LANE)/8_groute.odb flow/detail_route.tcl
 	$(call openroad,pme_lane,detail_route)
 
-$(LANE)/final.odb: $(LANE)/9_route.odb flow/final.tcl
+# Hold repair on the extracted lane. Without it the lane's hold at FF came out at 2.2 ps,
+# under the 10 ps margin that global route had repaired to, and 2.8 ps in flat timing.
+$(LANE)/9_route.spef: export EXTRACT_STAGE = 9_route
+$(LANE)/9_route.spef: $(LANE)/9_route.odb flow/extract.tcl
+	$(call openroad,pme_lane,extract)
+
+$(LANE)/10_hold.odb: export ECO_SOURCE = 9_route
+$(LANE)/10_hold.odb: export ECO_STAGE = 10_hold
+$(LANE)/10_hold.odb: export ECO_CLOCK_SIZING = 0
+$(LANE)/10_hold.odb: $(LANE)/9_route.odb $(LANE)/9_route.spef flow/eco.tcl
+	$(call openroad,pme_lane,eco)
+
+$(LANE)/final.odb: export FINAL_SOURCE = 10_hold
+$(LANE)/final.odb: $(LANE)/10_hold.odb flow/final.tcl
 	$(call openroad,pme_lane,final)
 
 # Views of the placed lane, one corner a session; the slow one writes the LEF too

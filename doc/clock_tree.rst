@@ -88,7 +88,10 @@ clock and are sized by their load (``ICGx1``, ``ICGx2`` from 16 loads,
 than 30 um apart, gets a tree of its own:
 its sinks are halved along the longer side until each part holds at most 32
 within 30 um, each part gets a ``BUFx8`` at its centre, and more than six such
-buffers get a level of ``BUFx12`` above them. OpenROAD's tree builder then
+buffers get a level of ``BUFx12`` above them. The gate of such a net then
+drives the wires to its buffers rather than a cluster of registers, so it
+becomes an ``ICGx4`` (an ``ICGx1`` sized for 8 registers took 91 ps to drive
+its three leaf buffers). OpenROAD's tree builder then
 builds the tap nets, the other gated nets and the ``clk_reg`` net, with
 ``BUFx4`` to ``BUFx12``, clusters of 30 sinks at most 40 um across, and no
 dummy loads. Buffers that drive registers alone are moved back to the centre
@@ -98,8 +101,10 @@ hands those registers to a leaf net below the same tap or gate, since one
 such net of 101 um gave a synchronizer flop 150 ps of clock slew at TT after
 routing. Each register goes to the nearest leaf net that stays within the
 builder's cluster bounds with it (30 loads, 40 um); the registers that no
-leaf net can take get ``BUFx8`` leaf buffers of their own on the net they
-came from, split like a gated net's sinks. Handed to the nearest leaf net
+leaf net can take get ``BUFx8`` leaf buffers of their own, split like a
+gated net's sinks and hung one level above the net they came from. Below
+that net they added a stage of their own, and one such buffer for a single
+register came 47 ps after its tap's mean. Handed to the nearest leaf net
 regardless, 13 such registers once widened one leaf net to 44 loads over
 95 um and 112 ps of slew at TT. Every tree cell is fixed after legalization.
 
@@ -118,8 +123,12 @@ gate, or the registers and register-only subtrees on one net. For each tap:
    closest.
 #. A gate more than 15 ps later than the mean is moved to the net of the
    tap's tree (pad nets left out) that narrows the spread of the group means
-   most. The 12 nets whose estimated arrival is nearest the target are tried,
-   each with the tree's timing updated.
+   most, measured as their root mean square deviation weighted by size. The
+   12 nets whose estimated arrival is nearest the target are tried, each on
+   a full estimate of the parasitics. With only the edited nets estimated
+   again and the worst group as the measure, the gate of 139 registers in
+   the strip's north-west quadrant stayed on a leaf net 48 ps behind its
+   tap's mean, where the net one level up put it 10 ps behind.
 #. Pads at the tap then raise the mean local insertion (a register's arrival
    less the tap's) to the lane's latency.
 
@@ -136,6 +145,29 @@ platform's list of cells not to use bars with every ``*xp*`` cell: an
 ``HB4xp67`` gives 33.8 ps at FF for 0.102 um² against a ``BUFx2``'s 12.8 ps
 for 0.073 um². On the same placed top the stage's hold repair took 407
 ``HB4xp67`` (41.5 um²) where it had taken 750 ``BUFx2`` (54.7 um²).
+
+The lane's tree
+---------------
+
+The lane's tree is built by OpenROAD's tree builder in ``flow/cts_lane.tcl``
+with the SRAM clock pins taken off the net. The builder balances the gated
+trees against its own register tree only coarsely (the lane of release 1.0
+spread its registers over 57.9 ps at this stage and 84.2 ps once extracted),
+so ``flow/clock_balance.tcl`` follows it. Each clock cell whose registers
+are on average more than 8 ps later than all the lane's registers is tried
+on up to 10 earlier tree nets below the same clock gate, within 40 um and
+with at most 24 pins, and stays on the one that narrows the spread of all the
+registers most. The highest cells go first, for up to three rounds. Early
+groups are left alone: hung lower, they slowed the nets that took them, and
+the spread grew from 60.2 to 83.7 ps.
+
+Each SRAM then gets a buffer beside its clock pin, hung on the tree net that
+puts it 50 ps ahead of the registers' mean, and the buffer takes the size
+(``BUFx2`` to ``BUFx8``) and flavour that come nearest. The tree nets lie
+20 ps apart or more near the macros, so the choice of net alone left the
+SRAMs from 15 ps early to 27 ps late. The lane is routed, extracted and
+given a hold ECO (``10_hold``, the second ECO pass described below) before
+its final database is written.
 
 Running it alone
 ----------------

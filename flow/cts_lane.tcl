@@ -24,6 +24,12 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
+# The builder balances the gated trees and its own register tree only coarsely: on the lane
+# of release 1.0 the groups below the clock pin spread from 22 ps early to 35 ps late here,
+# and from 23 ps early to 61 ps late once routed
+source [file join [file dirname [info script]] clock_balance.tcl]
+set all_registers [lindex [balance_late_cells [[$block findBTerm clk] getNet] lane] 3]
+
 # Each SRAM gets a buffer beside its clock pin, fed from the tree net whose driver
 # comes closest to the registers' mean arrival less the lead. Wire and buffer are
 # first estimated at 25 ps and 0.25 ps a micron, then corrected from what is measured.
@@ -94,9 +100,11 @@ proc hang_sram_buffers {} {
 }
 
 # Corrections can overshoot where tree nets are sparse, so the round with the
-# smallest worst error is kept
+# smallest worst error is kept. The target follows the registers' mean, which the
+# SRAM buffers' load on the tree nets moves (by 11 ps on the lane of release 1.0).
 set best_error 1e9
 foreach round {1 2 3 4} {
+  set target [expr {[late_mean $all_registers] - $sram_clock_lead}]
   hang_sram_buffers
   estimate_parasitics -placement
   set report {}
@@ -124,6 +132,35 @@ foreach pair $best_hung {
   $input disconnect
   $input connect [$block findNet $source]
 }
+estimate_parasitics -placement
+
+# The tree nets lie 20 ps apart or more near the SRAMs, so each buffer then takes the
+# size and flavour that brings its SRAM nearest the target
+set target [expr {[late_mean $all_registers] - $sram_clock_lead}]
+set sram_masters [lmap name [concat {*}[lmap size {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8} {
+  lmap vt $vt_flavours { string cat ${size}_ASAP7_75t_$vt }
+}]] { [ord::get_db] findMaster $name }]
+set sram_report {}
+foreach pair $best_hung {
+  lassign $pair buffer source
+  set sram_pin [[[lindex [lmap iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    expr {[$iterm isInputSignal] ? $iterm : [continue]}
+  }] 0] getInst] getName]/clk
+  set best {}
+  foreach master $sram_masters {
+    $buffer swapMaster $master
+    refresh_nets [$block findNet $source]
+    set measured [get_property [sta::find_pin $sram_pin] arrival_max_rise]
+    if {$best eq {} || abs($measured - $target) < abs([lindex $best 1] - $target)} {
+      set best [list $master $measured]
+    }
+  }
+  $buffer swapMaster [lindex $best 0]
+  refresh_nets [$block findNet $source]
+  lappend sram_report [format "%s from %s by %s arrival_ps %.1f target_ps %.1f" $sram_pin $source \
+    [[lindex $best 0] getName] [lindex $best 1] $target]
+}
+puts [join $sram_report "\n"]
 detailed_placement
 estimate_parasitics -placement
 

@@ -542,6 +542,12 @@ foreach net [lsort -unique $gated_all] {
   if {[llength $leaves] > $branch_size} {
     buffer_parts $net $leaves $branch_size 1e6 $branch_buffer clock_branch_$gated_trees
   }
+  # The gate now drives the wires to its buffers rather than a cluster of registers: an
+  # ICGx1 sized for 8 registers took 91 ps to drive three leaf buffers
+  set gate [[driver $net] getInst]
+  if {[is_gate $gate]} {
+    $gate swapMaster [$db findMaster [gate_size 64]]
+  }
   incr gated_trees
 }
 puts "own trees on $gated_trees gated nets"
@@ -688,8 +694,15 @@ foreach net $wide {
     $iterm connect $chosen
     incr registers_moved
   }
+  # Own leaf buffers hang one level above the wide net. Below it they added a stage of
+  # their own: one for a single register came 47 ps after its tap's mean.
   if {[llength $orphans] > 0} {
-    buffer_parts $net $orphans $builder_cluster_size $leaf_span $leaf_buffer clock_own_leaf_$own_leaves
+    set above $net
+    set up [driver $net]
+    if {$up ne "NULL" && ![is_gate [$up getInst]] && [clock_input [$up getInst]] ne "NULL"} {
+      set above [[clock_input [$up getInst]] getNet]
+    }
+    buffer_parts $above $orphans $builder_cluster_size $leaf_span $leaf_buffer clock_own_leaf_$own_leaves
     incr own_leaves
     incr registers_buffered [llength $orphans]
   }
@@ -849,7 +862,7 @@ proc remove_pad {inst} {
 # Moves a clock pin to the net that minimizes a cost. Candidates are ranked by their driver's
 # arrival, the offset from the pin to what is aimed at and the wire to the pin; the nearest few,
 # or as many as asked, are tried.
-proc hang {iterm nets target offset cost {tries 0}} {
+proc hang {iterm nets target offset cost {tries 0} {full 0}} {
   global wire_delay hang_tries
   if {$tries == 0} {
     set tries $hang_tries
@@ -872,6 +885,9 @@ proc hang {iterm nets target offset cost {tries 0}} {
     }
     $iterm connect $net
     refresh $net
+    if {$full} {
+      estimate_parasitics -placement
+    }
     set value [{*}$cost]
     if {$best eq {} || $value < [lindex $best 0]} {
       set best [list $value $net]
@@ -881,23 +897,32 @@ proc hang {iterm nets target offset cost {tries 0}} {
   $iterm disconnect
   $iterm connect [lindex $best 1]
   refresh $previous [lindex $best 1]
+  if {$full} {
+    estimate_parasitics -placement
+  }
   return $best
 }
 
-# Worst group mean against the mean of all
-proc group_spread {member_lists} {
+# Spread of the registers about their mean if each sat at its group's mean (the root mean
+# square). Unlike the worst group, it still falls when another group is the worst.
+proc group_deviation {member_lists} {
   set means {}
   set sum 0.0
   set count 0
   foreach members $member_lists {
     set arrivals [lmap iterm $members { clock_arrival [sta_pin $iterm] }]
     set total [tcl::mathop::+ {*}$arrivals]
-    lappend means [expr {$total / [llength $arrivals]}]
+    lappend means [list [expr {$total / [llength $arrivals]}] [llength $arrivals]]
     set sum [expr {$sum + $total}]
     incr count [llength $arrivals]
   }
   set mean [expr {$sum / $count}]
-  return [tcl::mathfunc::max {*}[lmap value $means { expr {abs($value - $mean)} }]]
+  set squares 0.0
+  foreach entry $means {
+    lassign $entry value size
+    set squares [expr {$squares + $size * ($value - $mean) ** 2}]
+  }
+  return [expr {sqrt($squares / $count)}]
 }
 
 # Distance from the target arrival, and any slew over the limit on top
@@ -971,7 +996,10 @@ set hang_tries 12
 
 # Balance below each strip tap. Groups that stray from the mean of the tap's registers are
 # brought to it: early groups get pads, then each late gate moves to the net of the tap's tree
-# that narrows the spread of the group means most. Pads at the tap then bring the mean
+# that narrows the spread of the group means most. A gate's trials are timed on a full
+# estimate: with only the edited nets estimated again, and judged on the worst group, the
+# gate of 139 registers in the strip's north-west quadrant stayed on a leaf net 48 ps
+# behind its tap's mean, where a net one level up put it 10 ps behind. Pads at the tap then bring the mean
 # insertion below it to the lane's latency.
 set pad_count 0
 dict for {branch quadrants} $taps {
@@ -995,7 +1023,7 @@ dict for {branch quadrants} $taps {
     }
     set moved 0
     set tree [strong_nets $tap]
-    set cost [list group_spread [lmap entry $groups { lindex $entry 1 }]]
+    set cost [list group_deviation [lmap entry $groups { lindex $entry 1 }]]
     foreach entry $groups {
       lassign $entry group members mean
       set pin [lindex $group 1 0]
@@ -1004,7 +1032,7 @@ dict for {branch quadrants} $taps {
         set original [$pin getNet]
         set offset [expr {$mean - [clock_arrival [sta_pin $pin]]}]
         set candidates [concat [list $original] [lsearch -all -inline -not -exact $tree $original]]
-        if {[lindex [hang $pin $candidates $reference $offset $cost] 1] ne $original} {
+        if {[lindex [hang $pin $candidates $reference $offset $cost 0 1] 1] ne $original} {
           incr moved
         }
       }

@@ -290,12 +290,31 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Signal nets that the detailed router left with violations are routed again too: the
+# lane's router once ended on a short at an SRAM's read pin. The report escapes the
+# brackets of a bus bit as the database names it.
+set drc_report $build_dir/reports/$source_stage.drc.rpt
+set drc_nets 0
+if {[file exists $drc_report]} {
+  set channel [open $drc_report]
+  foreach name [regexp -all -inline {net:(\S+)} [read $channel]] {
+    if {[string match net:* $name]} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $touched [$net getName]]} {
+      dict set touched [$net getName] $net
+      incr drc_nets
+    }
+  }
+  close $channel
+}
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [llength [$block getInsts]] cells, [dict size $touched] nets rerouted"
+puts "eco: [llength [$block getInsts]] cells, [dict size $touched] nets rerouted, $drc_nets of them for router violations"
 global_route -end_incremental -allow_congestion
 
 # A pin that an added cell now crowds can lose its access point (DRT-1231), also on a net

@@ -293,21 +293,46 @@ foreach inst [$block getInsts] {
 # Signal nets that the detailed router left with violations are routed again too: the
 # lane's router once ended on a short at an SRAM's read pin. The report escapes the
 # brackets of a bus bit as the database names it.
+# Rerouted alone, that net ended on the same short, so the nets of every pin within
+# 2 um of a violation go with it.
 set drc_report $build_dir/reports/$source_stage.drc.rpt
 set drc_nets 0
 if {[file exists $drc_report]} {
   set channel [open $drc_report]
-  foreach name [regexp -all -inline {net:(\S+)} [read $channel]] {
-    if {[string match net:* $name]} {
-      continue
+  set text [read $channel]
+  close $channel
+  set names {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    lappend names $name
+  }
+  set reach [um 2.0]
+  foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    set box [list [expr {[um $x0] - $reach}] [expr {[um $y0] - $reach}] [expr {[um $x1] + $reach}] [expr {[um $y1] + $reach}]]
+    foreach inst [$block getInsts] {
+      set bounds [$inst getBBox]
+      if {[$bounds xMax] < [lindex $box 0] || [$bounds xMin] > [lindex $box 2]
+          || [$bounds yMax] < [lindex $box 1] || [$bounds yMin] > [lindex $box 3]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL"} {
+          continue
+        }
+        set rect [$iterm getBBox]
+        if {[$rect xMax] >= [lindex $box 0] && [$rect xMin] <= [lindex $box 2]
+            && [$rect yMax] >= [lindex $box 1] && [$rect yMin] <= [lindex $box 3]} {
+          lappend names [[$iterm getNet] getName]
+        }
+      }
     }
+  }
+  foreach name [lsort -unique $names] {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $touched [$net getName]]} {
       dict set touched [$net getName] $net
       incr drc_nets
     }
   }
-  close $channel
 }
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {

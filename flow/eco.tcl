@@ -293,8 +293,9 @@ foreach inst [$block getInsts] {
 # Signal nets that the detailed router left with violations are routed again too: the
 # lane's router once ended on a short at an SRAM's read pin. The report escapes the
 # brackets of a bus bit as the database names it.
-# Rerouted alone, that net ended on the same short, so the nets of every pin within
-# 2 um of a violation go with it.
+# Rerouted alone, or with the SRAM's other pins within 2 um, that net ended on the same
+# short over the SRAM's edge, so the nets of every pin within 4 um of a violation go
+# with it, the nearest standard cells' too.
 set drc_report $build_dir/reports/$source_stage.drc.rpt
 set drc_nets 0
 if {[file exists $drc_report]} {
@@ -305,7 +306,7 @@ if {[file exists $drc_report]} {
   foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
     lappend names $name
   }
-  set reach [um 2.0]
+  set reach [um 4.0]
   foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
     set box [list [expr {[um $x0] - $reach}] [expr {[um $y0] - $reach}] [expr {[um $x1] + $reach}] [expr {[um $y1] + $reach}]]
     foreach inst [$block getInsts] {

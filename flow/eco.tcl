@@ -293,9 +293,9 @@ foreach inst [$block getInsts] {
 # Signal nets that the detailed router left with violations are routed again too: the
 # lane's router once ended on a short at an SRAM's read pin. The report escapes the
 # brackets of a bus bit as the database names it.
-# Rerouted alone, or with the SRAM's other pins within 2 um, that net ended on the same
-# short over the SRAM's edge, so the nets of every pin within 4 um of a violation go
-# with it, the nearest standard cells' too.
+# Rerouted alone, or with the nets of every pin within 4 um, that net ended on the same
+# short over the SRAM's edge, next to another net's 29 um wire along that edge. Every
+# signal net whose pins span a violation, within 4 um, goes with it.
 set drc_report $build_dir/reports/$source_stage.drc.rpt
 set drc_nets 0
 if {[file exists $drc_report]} {
@@ -307,22 +307,24 @@ if {[file exists $drc_report]} {
     lappend names $name
   }
   set reach [um 4.0]
+  set boxes {}
   foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
-    set box [list [expr {[um $x0] - $reach}] [expr {[um $y0] - $reach}] [expr {[um $x1] + $reach}] [expr {[um $y1] + $reach}]]
-    foreach inst [$block getInsts] {
-      set bounds [$inst getBBox]
-      if {[$bounds xMax] < [lindex $box 0] || [$bounds xMin] > [lindex $box 2]
-          || [$bounds yMax] < [lindex $box 1] || [$bounds yMin] > [lindex $box 3]} {
+    lappend boxes [list [expr {[um $x0] - $reach}] [expr {[um $y0] - $reach}] [expr {[um $x1] + $reach}] [expr {[um $y1] + $reach}]]
+  }
+  if {[llength $boxes] > 0} {
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] == 0} {
         continue
       }
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] eq "NULL"} {
-          continue
-        }
-        set rect [$iterm getBBox]
-        if {[$rect xMax] >= [lindex $box 0] && [$rect xMin] <= [lindex $box 2]
-            && [$rect yMax] >= [lindex $box 1] && [$rect yMin] <= [lindex $box 3]} {
-          lappend names [[$iterm getNet] getName]
+      set rects [lmap iterm [$net getITerms] { $iterm getBBox }]
+      set x0 [tcl::mathfunc::min {*}[lmap rect $rects { $rect xMin }]]
+      set y0 [tcl::mathfunc::min {*}[lmap rect $rects { $rect yMin }]]
+      set x1 [tcl::mathfunc::max {*}[lmap rect $rects { $rect xMax }]]
+      set y1 [tcl::mathfunc::max {*}[lmap rect $rects { $rect yMax }]]
+      foreach box $boxes {
+        if {$x1 >= [lindex $box 0] && $x0 <= [lindex $box 2] && $y1 >= [lindex $box 1] && $y0 <= [lindex $box 3]} {
+          lappend names [$net getName]
+          break
         }
       }
     }

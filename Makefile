@@ -91,8 +91,13 @@ $(LANE)/10_hold.odb: export ECO_CLOCK_SIZING = 0
 $(LANE)/10_hold.odb: $(LANE)/9_route.odb $(LANE)/9_route.spef flow/eco.tcl
 	$(call openroad,pme_lane,eco)
 
-$(LANE)/final.odb: export FINAL_SOURCE = 10_hold
-$(LANE)/final.odb: $(LANE)/10_hold.odb flow/final.tcl
+$(LANE)/11_fix.odb: export FIX_SOURCE = 10_hold
+$(LANE)/11_fix.odb: export FIX_STAGE = 11_fix
+$(LANE)/11_fix.odb: $(LANE)/10_hold.odb flow/route_fix.tcl
+	$(call openroad,pme_lane,route_fix)
+
+$(LANE)/final.odb: export FINAL_SOURCE = 11_fix
+$(LANE)/final.odb: $(LANE)/11_fix.odb flow/final.tcl
 	$(call openroad,pme_lane,final)
 
 # Views of the placed lane, one corner a session; the slow one writes the LEF too

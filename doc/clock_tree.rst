@@ -166,8 +166,12 @@ puts it 50 ps ahead of the registers' mean, and the buffer takes the size
 (``BUFx2`` to ``BUFx8``) and flavour that come nearest. The tree nets lie
 20 ps apart or more near the macros, so the choice of net alone left the
 SRAMs from 15 ps early to 27 ps late. The lane is routed, extracted and
-given a hold ECO (``10_hold``, the second ECO pass described below) before
-its final database is written.
+given a hold ECO (``10_hold``, the second ECO pass described below). A last
+stage (``11_fix``, ``flow/route_fix.tcl``) routes again the nets of any
+router violation left inside a macro's outline, with the next layer up
+blocked 1 um around it. The lane's router reached one SRAM read pin from M5
+over the SRAM's edge and shorted the pin's M4 stub with the macro, in four
+reroutes of up to 426 nets; with M5 held clear there it routed clean.
 
 Running it alone
 ----------------

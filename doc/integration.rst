@@ -10,8 +10,8 @@ field SRAMs and the clock tree root. The ports and registers are in
 :doc:`constraints`.
 
 Positions and drops below were read from the routed build of commit
-face81b, and the port latencies from that of commit de442cf, which has the
-same floorplan and lane. The latencies and the drops will change with the
+face81b, and the port latencies from that of commit 091490f, which has the
+same floorplan. The latencies and the drops will change with the
 build that closes the open items, and are updated from it.
 
 Pin map
@@ -62,14 +62,14 @@ take the ``in_*``, ``out_*`` and ``scan_*`` ports that same latency after the
 ``clk`` pin, at every corner, and the registers of the ``reg_*`` ports the
 corresponding latency after the ``clk_reg`` pin. In effect the SoC's tree takes
 each clock pin as a sink with the insertion delay below. The figures are the
-mean arrival at the port registers in the routed build of commit de442cf, from
+mean arrival at the port registers in the routed build of commit 091490f, from
 its sign-off clock check.
 
 ==========  ==============  ======  ======  ======  ======================
 clock       port registers  SS      TT      FF      spread about the mean
 ==========  ==============  ======  ======  ======  ======================
-clk         338             494 ps  378 ps  314 ps  within 24 ps
-clk_reg     82              117 ps  85 ps   67 ps   within 11 ps
+clk         338             483 ps  371 ps  310 ps  within 51 ps
+clk_reg     82              115 ps  84 ps   66 ps   within 9 ps
 ==========  ==============  ======  ======  ======  ======================
 
 The plan gave 450 to 520 ps for ``clk`` at SS. The Liberty views of the
@@ -343,9 +343,8 @@ in a copy of the lane's LEF and checked against the routed lane's GDS::
 Items not signed off
 --------------------
 
-These items stand open. The top's figures are from the build of commit
-de442cf and our own checks on it, the lane's from the routed lane (the same
-lane as in the build of commit face81b) and its floorplan trials. The top's
+These items stand open. The figures are from the build of commit 091490f
+and our own checks on it, and from the lane's floorplan trials. The top's
 ``signoff`` run is open on the static drop, the lane's open verdict and the
 die area; its hold, clock slew and data slew, which failed in the build of
 commit face81b, now pass. The lane's run is open only on its die area. The
@@ -360,30 +359,31 @@ lane outline stays standing at 101.3 x 156.3 um.
      - limit or plan
    * - top static drop (sign-off IR check, a limit of the tool)
      - 4.69% VDD, 4.70% VSS at the lanes' centres, with each lane at one node.
-       Spread along the lane's straps, 0.75% and 1.71%, and 1.05% and 2.00%
-       with the lane's 0.29%.
+       Spread along the lane's straps, 0.75% and 1.71%, and 1.09% and 2.04%
+       with the lane's 0.34%.
      - 2.0% top, 2.5% together
    * - clock skew over every flop and SRAM (our own check, after extraction)
-     - 143.2 ps SS, 119.8 TT, 107.4 FF. The lane's own tree spreads its
-       registers over 79.6 ps and the strip's local trees spread theirs over
-       90.7 ps below the taps; the lane's SRAMs lead their registers by
-       61.0 ps. The taps and lane pins are within 9.5 ps of each other after
+     - 129.3 ps SS, 110.2 TT, 102.3 FF. The lane's own tree spreads its
+       registers over 61.4 ps and the strip's local trees spread theirs over
+       95.7 ps below the taps; the SRAMs lead their registers by up to
+       50.4 ps. The taps and lane pins are within 10.7 ps of each other after
        the two trim passes.
      - 100 ps, and 30 ps below a tap or lane pin
    * - lane port budgets in the four placements (our own check)
      - Every path across a lane edge meets in the flat timing, but the split
        of the budgets does not hold in every placement. The top's side misses
-       setup at SS by up to 107.4 ps (144.5 ps in the build of commit
-       face81b), on broadcast inputs of the lanes (worst u_lane2) and on two
-       outputs of u_lane2. The lane's side misses hold at FF by up to 18.6 ps
-       on ``win_offset``.
+       setup at SS by up to 340.4 ps on ``u_lane2/ctl_reverse`` and by up to
+       84.7 ps on the other lanes' broadcast inputs (107.4 ps in the build of
+       commit de442cf), and on three other ports of u_lane2. The lane's side
+       misses hold at FF by up to 18.8 ps on ``win_offset``.
      - 0 ps on each side
    * - lane Liberty views against the lane's own timing
-     - one arc of 938 outside the limit at each corner, the rising clock to
-       output of ``win_offset[10]``. It is 12.5 ps faster than the lane's own
-       timing at SS (390.4 against 403.0 ps), 9.3 ps at TT and 7.4 ps at FF,
-       because the output tables lump the port's wire into the load and so
-       leave out its delay (run record "Lane views with their parasitics").
+     - one arc of 938 outside the limit, the rising clock to output of
+       ``win_offset[10]`` at FF, 6.94 ps faster than the lane's own timing
+       against 6.87 ps allowed (11.9 ps at SS and 8.8 ps at TT lie within
+       3%), because the output tables lump the port's wire into the load and
+       so leave out its delay (run record "Lane views with their
+       parasitics").
      - 5 ps or 3%
    * - lane start utilization
      - 31.2%. With the specified window block and reference SRAM the lane's

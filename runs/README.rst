@@ -49,6 +49,13 @@ top, ECO rebuild          clock tree   94.6             0.0                10.0 
 top, ECO rebuild          global       23.9             0.0                -25.1  0         2742  17,440  `top_eco_rebuild`_
 top, ECO rebuild          detailed     98.2             0.0                -27.9            2742  17,440  `top_eco_rebuild`_
 top, ECO rebuild          final        33.9             0.0                2.8              2774  17,744  `top_eco_rebuild`_
+lane, clock balance       clock tree   50.8             0.0                9.2              2196  17,244  `clock_balance_rebuild`_
+lane, clock balance       global       62.5             0.0                10.0   0         2235  17,418  `clock_balance_rebuild`_
+lane, clock balance       final        52.7             0.0                9.7              2237  17,445  `clock_balance_rebuild`_
+top, clock balance        clock tree   131.6            0.0                10.1             2431  14,652  `clock_balance_rebuild`_
+top, clock balance        global       67.6             0.0                -0.4   0         2739  17,383  `clock_balance_rebuild`_
+top, clock balance        detailed     100.0            0.0                -25.2            2739  17,383  `clock_balance_rebuild`_
+top, clock balance        final        70.9             0.0                6.9              2779  17,773  `clock_balance_rebuild`_
 ========================  ===========  ===============  =================  =====  ========  ====  ======  ========================
 
 From the routed rows on, slack is with propagated clocks; the extracted row
@@ -95,3 +102,4 @@ macros rather than by the 53% utilization (see `lane_reference_sram`_).
 .. _top_hold_eco: top_hold_eco.rst
 .. _top_wire_limit_trial: top_wire_limit_trial.rst
 .. _top_eco_rebuild: top_eco_rebuild.rst
+.. _clock_balance_rebuild: clock_balance_rebuild.rst

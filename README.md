@@ -24,68 +24,70 @@ constraints in [doc/constraints.rst](doc/constraints.rst), the clock tree in
 
 **The design is not signed off at either level.** Both levels are routed to
 GDS with no DRC or LVS violation. The figures below come from a build of
-commit de442cf by `make signoff` in a checkout of it, after release 1.0 (its
-top chain was started four times from its first ECO, and the `signoff` runs and our own checks
-were then run by their own make targets, the top's run after the lane's; see
-the record): the top was rebuilt from synthesis with the flow changes of that commit (the
-clock stage's split of wide nets, delay cells for hold, and a second ECO pass
-that repairs hold on the rerouted wires; see
-[runs/top_eco_rebuild.rst](runs/top_eco_rebuild.rst)). The lane's files came
-from the release build, since a rebuild of the lane with the new scripts gave
-the same DEF and netlist byte for byte. Our own checks ran on the same build.
+commit 091490f, after release 1.0: both levels were rebuilt with the clock
+balance of that commit (late clock cells hung on earlier nets after the tree
+builder, the lane's SRAM clocks sized to their target, and the top's gate
+moves judged on a full estimate), a hold ECO on the extracted lane and a
+last routing stage for a router short at one lane SRAM pin (see
+[runs/clock_balance_rebuild.rst](runs/clock_balance_rebuild.rst)). The lane's
+files up to detailed placement came from the build of commit de442cf, whose
+scripts for those stages are unchanged. The top's stages ran against the
+lane views written before the lane's last routing stage, which differ from
+the final views by at most 1.25 ps in any table entry; `signoff` and our own
+checks read the final views. Our own checks ran on the same build, each by
+its make target with the routed databases held as built.
 
-- The lane ends SIGNOFF OPEN with 29 checks passed. Its only open item is the
+- The lane ends SIGNOFF OPEN with 28 checks passed. Its only open item is the
   die-area goal (15,837 um2 against 13,000), since the lane stands at 31.2%
   start utilization: three floorplans toward the specification's 53% were
   tried and none routes ([runs/lane_lying_trial.rst](runs/lane_lying_trial.rst)).
-- The top ends SIGNOFF FAIL with 26 checks passed in the plain run, whose
-  only failed check is `record`, since the figures moved from release 1.0's.
-  A `signoff run --record` on the same build, which renewed
-  [runs/signoff.csv](runs/signoff.csv), ends SIGNOFF OPEN with 26 passed.
-  Open are the static IR drop (a `tool:` row), the lane's open verdict
-  (`levels`) and the die-area goal (87,165 um2 against 82,100). Hold, clock
-  slew and data slew pass in both modes at every corner.
+- The top ends SIGNOFF OPEN with 26 checks passed. Open are the static IR
+  drop (a `tool:` row), the lane's open verdict (`levels`) and the die-area
+  goal (87,165 um2 against 82,100). Hold, clock slew and data slew pass in
+  both modes at every corner.
 
+Both runs were made with `signoff run --record`, which renewed
+[runs/signoff.csv](runs/signoff.csv); a plain run of this build was not made.
 Release 1.0 is commit 4b5f4be, signed off at neither level; its figures and
 exit reports are in [runs/top_release_build.rst](runs/top_release_build.rst).
-Since then the top's hold (-13.7 ps), clock slew (15 pins over) and one data
-pin's slew have been closed, and its hold buffers fell from 11.5% to 7.9% of
-cell area. Every miss is in [signoff/pending](signoff/pending) with its
-figure and cause.
+Since then the top's hold, clock slew and data slew have been closed, the
+skew has fallen from 151.7 to 129.3 ps at SS, and the lane's hold at FF has
+risen from 2.2 to 9.7 ps. Every miss is in [signoff/pending](signoff/pending)
+with its figure and cause.
 
 ## Targets and results
 
-Unless a row says otherwise, each figure is from the `make signoff` of
-commit de442cf described above: `signoff` at each level, or the named make
+Unless a row says otherwise, each figure is from the build of commit
+091490f described above: `signoff` at each level, or the named make
 target of our own checks on the same build. Slack is signoff's, after
 extraction, at every mode and corner.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, lane | 1176 ps, every mode and corner | setup +69.3 ps (func SS), hold +2.2 ps (FF); shift +2188.6 / +2.2 ps | signoff, lane |
-| core clock, top | 1176 ps, every mode and corner | setup +33.2 ps (func SS, `in_valid` to `u_stream_in.count[0]`); hold +10.4 ps SS, +14.4 TT, +9.9 FF in both modes | signoff, top |
-| flat timing across both levels | no violation | setup +30.9 ps (func SS); hold +10.4 ps SS, +14.4 TT, +2.8 FF; across the lane edges hold is at least +18.0 ps | `make flat-timing`, `make boundary-timing` |
-| lane budgets in four placements | each side within its budget | every crossing path meets; top side -107.4 ps setup at SS, lane side -18.6 ps hold at FF (missed) | `make boundary-timing` |
+| core clock, lane | 1176 ps, every mode and corner | setup +52.7 ps (func SS, `read_swap` to `target_patch[78]`), hold +27.8 ps SS, +16.6 TT, +9.7 FF; shift +2194.2 / +9.7 ps | signoff, lane |
+| core clock, top | 1176 ps, every mode and corner | setup +68.3 ps (func SS, `in_valid` to `u_stream_in.count[1]`); hold +15.4 ps SS, +12.4 TT, +8.3 FF in both modes | signoff, top |
+| flat timing across both levels | no violation | setup +52.7 ps (func SS); hold +15.4 ps SS, +12.4 TT, +6.7 FF; across the lane edges hold is at least +6.7 ps at FF | `make flat-timing`, `make boundary-timing` |
+| lane budgets in four placements | each side within its budget | every crossing path meets; top side -340.4 ps setup at SS (`u_lane2/ctl_reverse`; -84.7 ps at worst on the other lanes), lane side -18.8 ps hold at FF (missed) | `make boundary-timing` |
 | steady throughput | at least 485.5 Mpixel/s | 486.04 Mpixel/s | signoff bench, run `workload` |
 | whole-pass throughput | at least 484.0 Mpixel/s | 484.75 Mpixel/s | signoff bench, run `workload` |
-| lane cells | about 21,000 (ceiling 42,000) | 15,324 synthesized, 17,392 routed | signoff, lane |
-| top cells | about 13,500 (ceiling 27,000) | 13,561 synthesized, 17,744 routed | signoff, top |
+| lane cells | about 21,000 (ceiling 42,000) | 15,324 synthesized, 17,445 routed | signoff, lane |
+| top cells | about 13,500 (ceiling 27,000) | 13,561 synthesized, 17,773 routed | signoff, top |
 | lane start utilization | 53% | 31.2% (missed) | `make physical-targets`, lane floorplan trials |
 | die area | lane at most 13,000 um2, top at most 82,100 um2 | lane 15,837, top 87,165 (missed) | signoff goals |
 | lane outline | 1.4:1, about 95 x 133 um | 101.3 x 156.3 um, 1.54:1 | signoff, lane |
 | die | about 205 x 370 um | 209.1 x 416.9 um | signoff, top |
-| tap spread | at most 15 ps | 9.5 ps SS, 4.3 TT, 3.9 FF | `make clock-targets` |
-| insertion delay | at most 595 ps | 558.7 ps SS, 438.7 TT, 370.7 FF | `make clock-targets` |
-| clock skew, flops and SRAMs | at most 100 ps | 143.2 ps SS, 119.8 TT, 107.4 FF (missed) | `make clock-targets` |
-| clock slew at register pins | at most 60 ps at TT | top: worst 51.0 ps, none of 3,829 pins over; lane 20.6 ps | signoff clocks |
-| data slew | at most 320 ps | top: worst 316.3 ps at SS; lane met | signoff electrical |
-| hold buffers | under 10% of cell area | lane 3.9%, top 7.9% (2,173 cells, 219.8 of 2,773.5 um2) | `make physical-targets` |
-| SLVT share | at most 25% of cells | lane 8.7%, top 5.1% | `make physical-targets` |
-| idle standard-cell power | at most 15% of full load | 4.2% (1.097 of 26.015 mW at TT) | `make idle-power` |
-| static IR drop | 0.5% lane, 2.0% top, 2.5% together | lane 0.29%; top 4.69% VDD, 4.70% VSS by signoff (open, `tool:`); top 0.75% VDD, 1.71% VSS with the lanes' current along their straps, 1.05% and 2.00% with the lane | signoff ir, `make ir-sum` ([record](runs/top_ir_spread.rst)) |
-| lane Liberty against the lane | within 5 ps or 3% | 937 of 938 arcs; `win_offset[10]` clock-to-output 12.5 ps short at SS (missed) | `make liberty-check` in `make handoff` ([record](runs/lane_views_parasitics.rst)) |
-| hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels, with a manifest | 67 files; both LEFs match their GDS; the lane Liberty matches the committed views, and its check against the lane misses on the one arc above (12.5 ps at SS) | `make handoff` |
-| scan shift | every chain | 3 lane chains of 632, 3 top chains of 1,246 to 1,247 and 84 on `clk_reg`, all pass | `make scan-sim` |
+| tap spread | at most 15 ps | 9.7 ps SS, 9.1 TT, 10.7 FF | `make clock-targets` |
+| insertion delay | at most 595 ps | 551.3 ps SS, 434.4 TT, 372.0 FF | `make clock-targets` |
+| clock skew, flops and SRAMs | at most 100 ps | 129.3 ps SS, 110.2 TT, 102.3 FF (missed) | `make clock-targets` |
+| clock slew at register pins | at most 60 ps at TT | top: worst 48.4 ps; lane 25.2 ps | signoff clocks |
+| data slew | at most 320 ps | top: worst 233.9 ps at SS; lane met | signoff electrical |
+| hold buffers | under 10% of cell area | lane 4.0%, top 7.6% (2,080 cells, 211.9 of 2,778.6 um2) | `make physical-targets` |
+| SLVT share | at most 25% of cells | lane 8.6%, top 6.0% | `make physical-targets` |
+| idle standard-cell power | at most 15% of full load | 4.2% (1.107 of 26.243 mW at TT) | `make idle-power` |
+| static IR drop | 0.5% lane, 2.0% top, 2.5% together | lane 0.34%; top 4.69% VDD, 4.70% VSS by signoff (open, `tool:`); top 0.75% VDD, 1.71% VSS with the lanes' current along their straps, 1.09% and 2.04% with the lane | signoff ir, `make ir-sum` ([record](runs/top_ir_spread.rst)) |
+| lane Liberty against the lane | within 5 ps or 3% | 937 of 938 arcs; `win_offset[10]` clock-to-output 6.94 ps short at FF against 6.87 allowed (missed; 11.9 ps at SS and 8.8 at TT are within 3%) | `make liberty-check` in `make handoff` ([record](runs/lane_views_parasitics.rst)) |
+| hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels, with a manifest | 67 files; both LEFs match their GDS; the lane Liberty matches the committed views, and its check against the lane misses on the one arc above at FF | `make handoff` |
+| scan shift | every chain | 3 lane chains of 632, 3 top chains of 1,246 to 1,247 and 84 on `clk_reg`, all pass; the top's run was made on its final netlist (see the record) | `make scan-sim` |
 | four-state | no X or Z on outputs after reset | pass | `make four-state` |
 | coverage | 90% of lines and branches | lane 100% / 100%, top 100% / 99.6% | signoff coverage |
 | mutants | 26 of 30, 14 of 20 control | lane 29/30 and 18/20, top 28/30 and 19/20 | signoff mutants |
@@ -108,14 +110,18 @@ SLVT share, idle power, our IR sum and the four-state run.
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
-- Clock skew, 143.2 ps at SS against 100. The lane's own tree spreads its
-  registers over 79.6 ps and the strip's local trees over 90.7 ps, against a
-  budget of 30 ps below the taps, and the lane's SRAMs lead their registers
-  by 61.0 ps against 50 (47.4 ps at the top).
+- Clock skew, 129.3 ps at SS against 100 (110.2 TT, 102.3 FF). The lane's
+  own tree spreads its registers over 61.4 ps (79.6 before the clock balance)
+  and the strip's local trees over 95.7 ps (90.7 before), against a budget of
+  30 ps below the taps. The SRAMs lead their registers by up to 50.4 ps at
+  the top and 46.7 ps in the lane. The strip's latest registers sit behind
+  own trees whose gate drives its branch buffers over long wires (211 ps of
+  slew at a branch buffer's input at TT), which the clock stage's estimates
+  miss ([runs/clock_balance_rebuild.rst](runs/clock_balance_rebuild.rst)).
 - The top's static IR drop by `signoff`, 4.69% and 4.70%, where the check
   takes each lane's 45.8 mW at one node although the lane's abstract shows
   all its straps; a `tool:` row. Our own check spreads the current along the
-  straps: 0.75% VDD and 1.71% VSS at the top, 2.00% with the lane against 2.5%
+  straps: 0.75% VDD and 1.71% VSS at the top, 2.04% with the lane against 2.5%
   ([runs/top_ir_spread.rst](runs/top_ir_spread.rst)). In a top run started
   before the lane's run had written its report, the same check took each lane
   at 0 W and passed at 0.59%; the figures here are from a run after the
@@ -128,21 +134,23 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   macro row that blocks both horizontal layers
   ([runs/lane_lying_trial.rst](runs/lane_lying_trial.rst)).
 - One arc of the lane's Liberty, the clock-to-output of `win_offset[10]`,
-  12.5 ps short of the lane's own timing at SS.
+  6.94 ps short of the lane's own timing at FF, 0.07 ps over the 3% allowed.
 - The lane budgets in the four placements: every crossing path meets flat,
-  but the top's share misses by up to 107.4 ps at SS on broadcast inputs,
-  and the lane's share by 18.6 ps of hold at FF on `win_offset`. A limit on
+  but the top's share misses by up to 340.4 ps at SS on one broadcast input
+  (`u_lane2/ctl_reverse`; 84.7 ps at worst on the other lanes), and the
+  lane's share by 18.8 ps of hold at FF on `win_offset`. A limit on
   wire length at the top's placement bought 47 ps on the broadcast wires for
   6.8% more cell area and was not taken
   ([runs/top_wire_limit_trial.rst](runs/top_wire_limit_trial.rst)).
 - Mutant survivors that no pin shows: three in the lane and three at the top,
   each with its reason in [tb/README.rst](tb/README.rst).
 
-Weaknesses found in this build, not misses: the top's flat hold at FF is
-+2.8 ps, under the ECO's 10 ps margin, because the second ECO pass's own
-delay-cell repair ran after `repair_timing -hold` had stopped on an endpoint
-that it misreads; and the worst data slew is 316.3 ps against 320
-([runs/top_eco_rebuild.rst](runs/top_eco_rebuild.rst)).
+Weaknesses found in this build, not misses: hold at FF ends under the flow's
+10 ps margin at both levels (lane +9.7 ps, top +8.3 ps in signoff, +6.7 ps in
+the flat timing), since the reroute after each hold repair costs 1 to 3 ps;
+and the top's files up to the clock stage in the build folder were written
+again by a later make of the checks against the final lane views, so only
+the routed stages and the final files are this build's own.
 
 ## RTL freeze
 
@@ -181,15 +189,18 @@ session of its own, netlist and SPEF; the SDC is `constraints/`), runs
 passes (`flow/clock_trim.tcl`) and two passes of a scripted timing ECO
 (`flow/eco.tcl`; the second leaves the clock alone and repairs hold on the
 rerouted wires), each on the extraction of the stage before
-(`flow/extract.tcl`). The top's `signoff` run must start after the lane's has
+(`flow/extract.tcl`). The lane's detailed route is followed by its
+extraction, the second ECO pass (`10_hold`) and a routing stage for router
+violations left inside a macro (`11_fix`, `flow/route_fix.tcl`). The top's `signoff` run must start after the lane's has
 written its report, which the top's IR and levels checks read. The lane's
 stages run at 6 threads and the top's at 10 (`LANE_THREADS`, `TOP_THREADS`),
 the counts that made the figures above, since placement and routing repeat
 exactly only at a fixed count. The clean run of commit face81b took about
 3 hours to the top's views on this machine, beside other runs: the lane's
 detailed route took 45 minutes, and the top's global route 21, detailed route
-41, first trim 28 and ECO 29. In the build of commit de442cf the top's global
-route took 11 minutes, detailed route 34, first trim 24 and each ECO pass 25. `make handoff` then collects both levels' views with a manifest,
+41, first trim 28 and ECO 29. In the build of commit 091490f the lane's detailed route took 36 minutes,
+its hold ECO 17 to 19 and its last routing stage 13, and the top's global
+route 13, detailed route 36, first trim 25 and each ECO pass 26 to 27. `make handoff` then collects both levels' views with a manifest,
 and `make liberty-check` and `make boundary-timing` give the lane's Liberty
 against the lane and the lane budgets in the four placements.
 

@@ -194,7 +194,10 @@ mean. The lane keeps 33 registers 21 to 42 ps behind its mean (read on the lane
 before its last routing stage), all behind the builder's wire buffer
 ``wire2367``. The top side of the boundary
 now misses by 340.4 ps on one port, ``u_lane2/ctl_reverse``; the path meets
-flat with 212.8 ps to spare, and the cause was not looked into.
+flat with 212.8 ps to spare. It runs from the one ``ctl_reverse`` register
+through nine repair buffers across the strip to the lane's pin (about 650 ps
+at SS), and that register's clock arrives at 513.7 ps, among the strip's
+latest, where the budget counts from the mean.
 
 Next: bound the span of an own tree's branch level and place the gate among
 its branch buffers; judge own-leaf and gate moves on global-route

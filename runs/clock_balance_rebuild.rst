@@ -199,7 +199,11 @@ through nine repair buffers across the strip to the lane's pin (about 650 ps
 at SS), and that register's clock arrives at 513.7 ps, among the strip's
 latest, where the budget counts from the mean.
 
-Next: bound the span of an own tree's branch level and place the gate among
-its branch buffers; judge own-leaf and gate moves on global-route
-parasitics rather than the clock stage's; and let the lane's balance reach
-the leaves behind a wire buffer.
+A bound on the span of an own tree's branch level, with the gate placed
+among its branch buffers, was tried after this build and not taken
+(`top_branch_span_trial`_). Next: judge the gate and own-leaf moves on
+global-route parasitics rather than the clock stage's, let the lane's
+balance reach the leaves behind a wire buffer, and give each lane its own
+copy of the broadcast registers.
+
+.. _top_branch_span_trial: top_branch_span_trial.rst

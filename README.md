@@ -118,6 +118,8 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   own trees whose gate drives its branch buffers over long wires (211 ps of
   slew at a branch buffer's input at TT), which the clock stage's estimates
   miss ([runs/clock_balance_rebuild.rst](runs/clock_balance_rebuild.rst)).
+  A bound on those branches' span was tried at global route and not taken
+  ([runs/top_branch_span_trial.rst](runs/top_branch_span_trial.rst)).
 - The top's static IR drop by `signoff`, 4.69% and 4.70%, where the check
   takes each lane's 45.8 mW at one node although the lane's abstract shows
   all its straps; a `tool:` row. Our own check spreads the current along the

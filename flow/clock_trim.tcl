@@ -399,7 +399,7 @@ if {[llength $grown] == 0} {
   puts "clock trim: $swapped cells changed, none grown, so nothing is routed again"
 } else {
   remove_fillers
-  global_route -start_incremental
+  global_route {*}$::route_flags -start_incremental
   set locked {}
   set released {}
   foreach {inst master} $grown {
@@ -444,7 +444,7 @@ if {[llength $grown] == 0} {
     }
   }
   puts "clock trim: $swapped cells changed, [expr {[llength $grown] / 2}] grown, [dict size $touched] nets rerouted"
-  global_route -end_incremental -allow_congestion
+  global_route {*}$::route_flags -end_incremental -allow_congestion
 
   # A pin that a grown cell now crowds can lose its access point (DRT-1231), also on a net
   # that the trim did not touch. That net's wires go too, and the router runs again.
@@ -471,8 +471,8 @@ if {[llength $grown] == 0} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    global_route -start_incremental
-    global_route -end_incremental -allow_congestion
+    global_route {*}$::route_flags -start_incremental
+    global_route {*}$::route_flags -end_incremental -allow_congestion
   }
 
   filler_placement [fill_cells]

@@ -39,7 +39,7 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-global_route -start_incremental
+global_route {*}$::route_flags -start_incremental
 
 # Clock pins over 60 ps of slew: signoff's limit holds at TT, and the slow corner loaded
 # here has the larger slew, so it is held there. The driver of each net with such a pin
@@ -343,7 +343,7 @@ dict for {name net} $touched {
   }
 }
 puts "eco: [llength [$block getInsts]] cells, [dict size $touched] nets rerouted, $drc_nets of them for router violations"
-global_route -end_incremental -allow_congestion
+global_route {*}$::route_flags -end_incremental -allow_congestion
 
 # A pin that an added cell now crowds can lose its access point (DRT-1231), also on a net
 # that the ECO did not touch. That net's wires go too, and the router runs again.
@@ -370,8 +370,8 @@ while 1 {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  global_route -start_incremental
-  global_route -end_incremental -allow_congestion
+  global_route {*}$::route_flags -start_incremental
+  global_route {*}$::route_flags -end_incremental -allow_congestion
 }
 
 filler_placement [fill_cells]

@@ -12,7 +12,7 @@ set_global_routing_layer_adjustment $min_layer-$max_layer $routing_adjustment
 # own violation count
 pin_access
 utl::teeStringBegin
-global_route -allow_congestion -congestion_report_file $build_dir/reports/8_groute.congestion.rpt -verbose
+global_route {*}$::route_flags -allow_congestion -congestion_report_file $build_dir/reports/8_groute.congestion.rpt -verbose
 set log [utl::teeStringEnd]
 if {![regexp -line {^Total\s.*\s(\d+)\s*$} $log line overflow]} {
   error "no usage table in the global route report"
@@ -23,9 +23,9 @@ report_figures 8_groute_before_repair
 # Repairs move cells, so each is followed by legalization and a reroute of what moved
 set cap_margin [expr {[info exists route_cap_margin] ? $route_cap_margin : 0}]
 repair_design -slew_margin $route_slew_margin -cap_margin $cap_margin
-global_route -start_incremental
+global_route {*}$::route_flags -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/8_groute.repair_design.rpt
+global_route {*}$::route_flags -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/8_groute.repair_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_setup_margin -verbose
@@ -33,9 +33,9 @@ repair_hold $hold_margin
 if {[info exists route_repair_after_hold] && $route_repair_after_hold} {
   repair_design -slew_margin $route_slew_margin -cap_margin $cap_margin
 }
-global_route -start_incremental
+global_route {*}$::route_flags -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/8_groute.repair_timing.rpt
+global_route {*}$::route_flags -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/8_groute.repair_timing.rpt
 
 # The kit has no antenna diode cell, so violations are only reported here and
 # judged after the detailed route

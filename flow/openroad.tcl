@@ -1,6 +1,10 @@
 # OpenROAD helpers shared by the stages
 source [file join [file dirname [info script]] common.tcl]
 set_thread_count $threads
+# Flags that a level gives every global_route call, incremental ones too
+if {![info exists route_flags]} {
+  set route_flags {}
+}
 file mkdir $build_dir/reports
 
 proc um {value} {

@@ -43,6 +43,12 @@ set place_density 0.65
 
 # Global route: capacity kept back on every layer for the detailed router
 set routing_adjustment 0.25
+# Every global route of the top, incremental ones too, runs resistance-aware. Without it
+# the router sent clock nets of the strip round the field SRAMs and over the lanes: on
+# the placement of commit 091490f, the strip gate _21305_'s net to its branch buffers
+# took 257 um for 76 um of half-perimeter, and the latest register came to 746.0 ps at SS
+# against 550.3 ps with the flag (runs/top_resistance_aware_route.rst)
+set route_flags {-resistance_aware}
 set hold_margin 10.0
 # Hold repair may use the kit's delay cells
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}

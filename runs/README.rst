@@ -57,6 +57,8 @@ top, clock balance        global       67.6             0.0                -0.4 
 top, clock balance        detailed     100.0            0.0                -25.2            2739  17,383  `clock_balance_rebuild`_
 top, clock balance        final        70.9             0.0                6.9              2779  17,773  `clock_balance_rebuild`_
 top, branch span trial    global       56.9             0.0                -22.3  0                       `top_branch_span_trial`_
+top, route as built       global       100.0            0.0                -21.7  0         2732  17,361  `top_resistance_aware_route`_
+top, resistance-aware     global       113.2            0.0                5.4    0         2671  16,829  `top_resistance_aware_route`_
 ========================  ===========  ===============  =================  =====  ========  ====  ======  ========================
 
 From the routed rows on, slack is with propagated clocks; the extracted row
@@ -105,3 +107,4 @@ macros rather than by the 53% utilization (see `lane_reference_sram`_).
 .. _top_eco_rebuild: top_eco_rebuild.rst
 .. _clock_balance_rebuild: clock_balance_rebuild.rst
 .. _top_branch_span_trial: top_branch_span_trial.rst
+.. _top_resistance_aware_route: top_resistance_aware_route.rst

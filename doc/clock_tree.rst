@@ -206,6 +206,20 @@ at another corner comes from ``flow/clock_report.tcl``
 length, the leaf length, the number of H-tree buffers, the sinks on each tap,
 the result at each tap and the net that each SRAM buffer was hung on.
 
+Routing the tree
+----------------
+
+The top's clock nets route on M4 to M7 with the signal nets, in one global
+route. Every ``global_route`` call of the top, the incremental ones of the
+repair, trim and ECO stages too, carries ``-resistance_aware``
+(``route_flags`` in ``flow/pme_top.tcl``). Without it the router sent
+several of the strip's clock nets round the field SRAMs and over the lanes:
+the net from one strip gate to its branch buffers came out 271 um long for
+75.5 um of half-perimeter, and at global route the latest register's clock
+arrived at 746.0 ps at SS, against 550.3 ps with the flag on the same clock
+stage (run record "Top: resistance-aware global route"). The lane's nets
+showed no such detour, and its flags stay empty.
+
 Trim after routing
 ------------------
 

@@ -62,14 +62,14 @@ take the ``in_*``, ``out_*`` and ``scan_*`` ports that same latency after the
 ``clk`` pin, at every corner, and the registers of the ``reg_*`` ports the
 corresponding latency after the ``clk_reg`` pin. In effect the SoC's tree takes
 each clock pin as a sink with the insertion delay below. The figures are the
-mean arrival at the port registers in the routed build of commit 091490f, from
+mean arrival at the port registers in the routed build of commit 65395e9, from
 its sign-off clock check.
 
 ==========  ==============  ======  ======  ======  ======================
 clock       port registers  SS      TT      FF      spread about the mean
 ==========  ==============  ======  ======  ======  ======================
-clk         338             483 ps  371 ps  310 ps  within 51 ps
-clk_reg     82              115 ps  84 ps   66 ps   within 9 ps
+clk         338             467 ps  354 ps  290 ps  within 16 ps
+clk_reg     82              116 ps  84 ps   66 ps   within 10 ps
 ==========  ==============  ======  ======  ======  ======================
 
 The plan gave 450 to 520 ps for ``clk`` at SS. The Liberty views of the

@@ -59,6 +59,12 @@ top, clock balance        final        70.9             0.0                6.9  
 top, branch span trial    global       56.9             0.0                -22.3  0                       `top_branch_span_trial`_
 top, route as built       global       100.0            0.0                -21.7  0         2732  17,361  `top_resistance_aware_route`_
 top, resistance-aware     global       113.2            0.0                5.4    0         2671  16,829  `top_resistance_aware_route`_
+top, 65395e9 build        clock tree   125.2            0.0                9.7              2424  14,596  `top_resistance_aware_route`_
+top, 65395e9 build        global       113.2            0.0                5.4    0         2671  16,829  `top_resistance_aware_route`_
+top, 65395e9 build        detailed     196.7            0.0                -19.7            2671  16,829  `top_resistance_aware_route`_
+top, 65395e9 build        final        152.7            0.0                9.7              2699  17,113  `top_resistance_aware_route`_
+lane, resistance-aware    global       44.2             0.0                10.0   0         2233  17,395  `top_resistance_aware_route`_
+lane, resistance-aware    detailed     stopped                                                            `top_resistance_aware_route`_
 ========================  ===========  ===============  =================  =====  ========  ====  ======  ========================
 
 From the routed rows on, slack is with propagated clocks; the extracted row

@@ -25,16 +25,16 @@ pme_top,bench_pass_mpixel_per_s,486.04
 pme_top,bench_pass_total_mpixel_per_s,484.75
 pme_top,bench_tile_end_ns,58987.6
 pme_top,bench_tile_start_ns,594.8
-pme_top,cell_area_um2,2778.55
+pme_top,cell_area_um2,2699.28
 pme_top,core_area_um2,85817.2
 pme_top,die_area_um2,87164.6
 pme_top,excepted_endpoints,436
 pme_top,exceptions,8
-pme_top,hold_slack_ns,0.008276
+pme_top,hold_slack_ns,0.009672
 pme_top,max_delays_ns,6.176
 pme_top,period_ns,1.176
-pme_top,power_mw,214.188
-pme_top,setup_slack_ns,0.068325
+pme_top,power_mw,213.965
+pme_top,setup_slack_ns,0.157924
 pme_top,synth_cells,13561
 pme_top,timed_endpoints,19651
-pme_top,wire_length_um,285589
+pme_top,wire_length_um,263291

@@ -76,6 +76,82 @@ latest register clock, SS           746.0 ps         550.3 ps
 overflow                            0                0
 ==================================  ===============  ===============
 
-These are the flow's own figures at global route, not sign-off's. The build
-that carries the change through detailed route, the ECOs and sign-off is
-recorded in the README's status table.
+These are the flow's own figures at global route, not sign-off's.
+
+The build
+---------
+
+The top was then built with the change (commit 65395e9) from its clock stage
+to its views in one ``make`` at 10 threads, in a fresh build folder. The
+lane and the top's stages up to detailed placement were made by ``make`` of
+commit c6a1854 in the same folder, whose scripts for those stages run the
+same as 65395e9's (the new flag is empty on the lane and is only read by
+global route). That lane gave the same figures as the build of commit
+091490f and the same three Liberty views byte for byte, and the top's clock
+stage gave the same figures as the database of the trials above. The global
+route stage of the build gave the same figures as the trial at 6 threads.
+
+Flow figures at SS (hold at FF), by the flow's own timing:
+
+==================  =======  =======  ======  ==============
+stage               WNS      hold     cells   cell area, um²
+==================  =======  =======  ======  ==============
+top, clock tree     125.2    9.7      14,596  2,424.2
+top, global route   113.2    5.4      16,829  2,670.5
+top, detailed       196.7    -19.7    16,829  2,670.5
+top, first ECO in   157.1    0.4      16,829  2,670.9
+top, final          152.7    9.7      17,113  2,699.3
+==================  =======  =======  ======  ==============
+
+The detailed route took 32 minutes and ended with no violation. Below the
+taps, the first trim pass read a local insertion spread of 69.0 ps at SS on
+the routed top and left 39.3 ps (159.7 and 101.9 ps on the build of commit
+091490f). The first ECO sized 12 clock drivers for slew, put 29 delay buffers
+at the lanes' scan inputs and rerouted 556 nets; the second found no endpoint
+under its margin.
+
+Our own clock check on the extracted build (``make clock-targets``), against
+the build of commit 091490f:
+
+======================================  ========================  ========================
+figure, SS                              091490f                   65395e9
+======================================  ========================  ========================
+skew, SS / TT / FF                      129.3 / 110.2 / 102.3 ps  108.1 / 91.8 / 82.0 ps
+tap spread, SS / TT / FF                9.7 / 9.1 / 10.7 ps       7.9 / 3.6 / 6.5 ps
+insertion, SS                           551.3 ps                  524.9 ps
+top flops                               456.0 to 551.3 ps         447.2 to 482.2 ps
+strip trees, flops below a tap          up to 76.3 ps             up to 24.9 ps
+lane tree spread                        61.4 ps                   61.4 ps
+SRAM lead at worst, top / lane          50.4 / 46.7 ps            46.5 / 46.7 ps
+======================================  ========================  ========================
+
+The skew at SS now runs from the field SRAM ``u_field.u_field2`` (416.8 ps)
+to the latest register of ``u_lane1`` (524.9 ps). Within each lane its SRAMs
+and registers span 97 ps, so the lane's own tree is now the part that misses.
+
+The lane with the same flag
+---------------------------
+
+The lane's global route was run on its clock-stage database with and
+without the flag, as above (4 threads, SS, placement of commit c6a1854):
+
+=================================  ==========  ===============
+figure                             as built    resistance-aware
+=================================  ==========  ===============
+register clock, min to max         272.0 to    271.2 to
+                                   333.4 ps    312.9 ps
+register spread                    61.4 ps     41.8 ps
+SRAM clocks                        237.6 to    231.8 to
+                                   247.7 ps    244.0 ps
+WNS after the stage's repair       +62.5 ps    +44.2 ps
+cells after the stage's repair     17,418      17,395
+=================================  ==========  ===============
+
+The as-built lane's spread at global route equals the one after routing and
+extraction (61.4 ps). A lane built with the flag (a copy of the tree with
+``route_flags`` set in ``flow/pme_lane.tcl``, not committed) was carried into
+detailed route. There the router held 4 violations from its 17th iteration
+to its 53rd, two hours in (with 20 minutes paused and the top's build
+beside it), and the run was stopped there, so no routed or extracted figure
+of that lane exists. The violations' places were not read, since the router
+writes its report only at its end.

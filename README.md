@@ -24,70 +24,70 @@ constraints in [doc/constraints.rst](doc/constraints.rst), the clock tree in
 
 **The design is not signed off at either level.** Both levels are routed to
 GDS with no DRC or LVS violation. The figures below come from a build of
-commit 091490f, after release 1.0: both levels were rebuilt with the clock
-balance of that commit (late clock cells hung on earlier nets after the tree
-builder, the lane's SRAM clocks sized to their target, and the top's gate
-moves judged on a full estimate), a hold ECO on the extracted lane and a
-last routing stage for a router short at one lane SRAM pin (see
-[runs/clock_balance_rebuild.rst](runs/clock_balance_rebuild.rst)). The lane's
-files up to detailed placement came from the build of commit de442cf, whose
-scripts for those stages are unchanged. The top's stages ran against the
-lane views written before the lane's last routing stage, which differ from
-the final views by at most 1.25 ps in any table entry; `signoff` and our own
-checks read the final views. Our own checks ran on the same build, each by
-its make target with the routed databases held as built.
+commit 65395e9, made by `make` in a fresh build folder: the lane and the
+top's stages up to detailed placement by `make` of commit c6a1854, whose
+scripts for those stages run the same, and the top from its clock stage to
+its views by `make` of 65395e9 (see
+[runs/top_resistance_aware_route.rst](runs/top_resistance_aware_route.rst)).
+That commit makes every global route of the top resistance-aware, after the
+router had sent several of the strip's clock nets round the field SRAMs and
+over the lanes (one gate's net 271 um long for 75.5 um of half-perimeter).
+The lane came out the same as in the build of commit 091490f, its three
+Liberty views byte for byte. Our own checks ran on the same build.
 
 - The lane ends SIGNOFF OPEN with 28 checks passed. Its only open item is the
   die-area goal (15,837 um2 against 13,000), since the lane stands at 31.2%
   start utilization: three floorplans toward the specification's 53% were
   tried and none routes ([runs/lane_lying_trial.rst](runs/lane_lying_trial.rst)).
-- The top ends SIGNOFF OPEN with 26 checks passed. Open are the static IR
-  drop (a `tool:` row), the lane's open verdict (`levels`) and the die-area
-  goal (87,165 um2 against 82,100). Hold, clock slew and data slew pass in
+- The top ends SIGNOFF OPEN with 25 checks passed (its record check does not
+  apply in a run that renews the record). Open are the static IR drop (a
+  `tool:` row), the lane's open verdict (`levels`) and the die-area goal
+  (87,165 um2 against 82,100). Setup, hold, clock slew and data slew pass in
   both modes at every corner.
 
-Both runs were made with `signoff run --record`, which renewed
-[runs/signoff.csv](runs/signoff.csv); a plain run of this build was not made.
-Release 1.0 is commit 4b5f4be, signed off at neither level; its figures and
-exit reports are in [runs/top_release_build.rst](runs/top_release_build.rst).
-Since then the top's hold, clock slew and data slew have been closed, the
-skew has fallen from 151.7 to 129.3 ps at SS, and the lane's hold at FF has
-risen from 2.2 to 9.7 ps. Every miss is in [signoff/pending](signoff/pending)
-with its figure and cause.
+The top's run was made with `signoff run --record`, which renewed its rows
+of [runs/signoff.csv](runs/signoff.csv); the lane's was a plain run, whose
+figures lie within the recorded ones. Release 1.0 is commit 4b5f4be, signed
+off at neither level; its figures and exit reports are in
+[runs/top_release_build.rst](runs/top_release_build.rst). Since then the
+top's hold, clock slew and data slew have been closed, the skew has fallen
+from 151.7 to 108.1 ps at SS and meets at TT and FF, and the lane's hold at
+FF has risen from 2.2 to 9.7 ps. Every miss is in
+[signoff/pending](signoff/pending) with its figure and cause.
 
 ## Targets and results
 
 Unless a row says otherwise, each figure is from the build of commit
-091490f described above: `signoff` at each level, or the named make
+65395e9 described above: `signoff` at each level, or the named make
 target of our own checks on the same build. Slack is signoff's, after
 extraction, at every mode and corner.
 
 | target | specification | measured | from |
 |---|---|---|---|
 | core clock, lane | 1176 ps, every mode and corner | setup +52.7 ps (func SS, `read_swap` to `target_patch[78]`), hold +27.8 ps SS, +16.6 TT, +9.7 FF; shift +2194.2 / +9.7 ps | signoff, lane |
-| core clock, top | 1176 ps, every mode and corner | setup +68.3 ps (func SS, `in_valid` to `u_stream_in.count[1]`); hold +15.4 ps SS, +12.4 TT, +8.3 FF in both modes | signoff, top |
-| flat timing across both levels | no violation | setup +52.7 ps (func SS); hold +15.4 ps SS, +12.4 TT, +6.7 FF; across the lane edges hold is at least +6.7 ps at FF | `make flat-timing`, `make boundary-timing` |
-| lane budgets in four placements | each side within its budget | every crossing path meets; top side -340.4 ps setup at SS (`u_lane2/ctl_reverse`; -84.7 ps at worst on the other lanes), lane side -18.8 ps hold at FF (missed) | `make boundary-timing` |
+| core clock, top | 1176 ps, every mode and corner | setup +157.9 ps (func SS, `out_ready` to the enable of gate `_21267_`); hold +18.5 ps SS, +14.6 TT, +9.7 FF in both modes | signoff, top |
+| flat timing across both levels | no violation | setup +52.7 ps (func SS); hold +18.5 ps SS, +14.6 TT, +6.7 FF; across the lane edges hold is at least +6.7 ps at FF | `make flat-timing`, `make boundary-timing` |
+| lane budgets in four placements | each side within its budget | every crossing path meets; top side -301.7 ps setup at SS (`u_lane2/ctl_reverse`; -57.8 ps on `u_lane1/ctl_reverse`, every other port within), lane side -18.2 ps hold at FF (missed) | `make boundary-timing` |
 | steady throughput | at least 485.5 Mpixel/s | 486.04 Mpixel/s | signoff bench, run `workload` |
 | whole-pass throughput | at least 484.0 Mpixel/s | 484.75 Mpixel/s | signoff bench, run `workload` |
 | lane cells | about 21,000 (ceiling 42,000) | 15,324 synthesized, 17,445 routed | signoff, lane |
-| top cells | about 13,500 (ceiling 27,000) | 13,561 synthesized, 17,773 routed | signoff, top |
+| top cells | about 13,500 (ceiling 27,000) | 13,561 synthesized, 17,113 routed | signoff, top |
 | lane start utilization | 53% | 31.2% (missed) | `make physical-targets`, lane floorplan trials |
 | die area | lane at most 13,000 um2, top at most 82,100 um2 | lane 15,837, top 87,165 (missed) | signoff goals |
 | lane outline | 1.4:1, about 95 x 133 um | 101.3 x 156.3 um, 1.54:1 | signoff, lane |
 | die | about 205 x 370 um | 209.1 x 416.9 um | signoff, top |
-| tap spread | at most 15 ps | 9.7 ps SS, 9.1 TT, 10.7 FF | `make clock-targets` |
-| insertion delay | at most 595 ps | 551.3 ps SS, 434.4 TT, 372.0 FF | `make clock-targets` |
-| clock skew, flops and SRAMs | at most 100 ps | 129.3 ps SS, 110.2 TT, 102.3 FF (missed) | `make clock-targets` |
-| clock slew at register pins | at most 60 ps at TT | top: worst 48.4 ps; lane 25.2 ps | signoff clocks |
-| data slew | at most 320 ps | top: worst 233.9 ps at SS; lane met | signoff electrical |
-| hold buffers | under 10% of cell area | lane 4.0%, top 7.6% (2,080 cells, 211.9 of 2,778.6 um2) | `make physical-targets` |
-| SLVT share | at most 25% of cells | lane 8.6%, top 6.0% | `make physical-targets` |
-| idle standard-cell power | at most 15% of full load | 4.2% (1.107 of 26.243 mW at TT) | `make idle-power` |
+| tap spread | at most 15 ps | 7.9 ps SS, 3.6 TT, 6.5 FF | `make clock-targets` |
+| insertion delay | at most 595 ps | 524.9 ps SS, 406.7 TT, 340.0 FF | `make clock-targets` |
+| clock skew, flops and SRAMs | at most 100 ps | 108.1 ps SS (missed), 91.8 TT, 82.0 FF | `make clock-targets` |
+| clock slew at register pins | at most 60 ps at TT | top: worst 45.9 ps; lane 25.2 ps | signoff clocks |
+| data slew | at most 320 ps | top: worst 245.1 ps at SS; lane met | signoff electrical |
+| hold buffers | under 10% of cell area | lane 4.0%, top 6.8% (1,805 cells, 184.1 of 2,699.3 um2) | `make physical-targets` |
+| SLVT share | at most 25% of cells | lane 8.6%, top 5.4% | `make physical-targets` |
+| idle standard-cell power | at most 15% of full load | 4.0% (1.049 of 26.021 mW at TT) | `make idle-power` |
 | static IR drop | 0.5% lane, 2.0% top, 2.5% together | lane 0.34%; top 4.69% VDD, 4.70% VSS by signoff (open, `tool:`); top 0.75% VDD, 1.71% VSS with the lanes' current along their straps, 1.09% and 2.04% with the lane | signoff ir, `make ir-sum` ([record](runs/top_ir_spread.rst)) |
 | lane Liberty against the lane | within 5 ps or 3% | 937 of 938 arcs; `win_offset[10]` clock-to-output 6.94 ps short at FF against 6.87 allowed (missed; 11.9 ps at SS and 8.8 at TT are within 3%) | `make liberty-check` in `make handoff` ([record](runs/lane_views_parasitics.rst)) |
 | hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels, with a manifest | 67 files; both LEFs match their GDS; the lane Liberty matches the committed views, and its check against the lane misses on the one arc above at FF | `make handoff` |
-| scan shift | every chain | 3 lane chains of 632, 3 top chains of 1,246 to 1,247 and 84 on `clk_reg`, all pass; the top's run was made on its final netlist (see the record) | `make scan-sim` |
+| scan shift | every chain | 3 lane chains of 632, 3 top chains of 1,246 to 1,247 and 84 on `clk_reg`, all pass | `make scan-sim` |
 | four-state | no X or Z on outputs after reset | pass | `make four-state` |
 | coverage | 90% of lines and branches | lane 100% / 100%, top 100% / 99.6% | signoff coverage |
 | mutants | 26 of 30, 14 of 20 control | lane 29/30 and 18/20, top 28/30 and 19/20 | signoff mutants |
@@ -110,16 +110,16 @@ SLVT share, idle power, our IR sum and the four-state run.
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
-- Clock skew, 129.3 ps at SS against 100 (110.2 TT, 102.3 FF). The lane's
-  own tree spreads its registers over 61.4 ps (79.6 before the clock balance)
-  and the strip's local trees over 95.7 ps (90.7 before), against a budget of
-  30 ps below the taps. The SRAMs lead their registers by up to 50.4 ps at
-  the top and 46.7 ps in the lane. The strip's latest registers sit behind
-  own trees whose gate drives its branch buffers over long wires (211 ps of
-  slew at a branch buffer's input at TT), which the clock stage's estimates
-  miss ([runs/clock_balance_rebuild.rst](runs/clock_balance_rebuild.rst)).
-  A bound on those branches' span was tried at global route and not taken
-  ([runs/top_branch_span_trial.rst](runs/top_branch_span_trial.rst)).
+- Clock skew, 108.1 ps at SS against 100 (91.8 TT and 82.0 FF meet). It
+  runs from the field SRAM `u_field.u_field2` (416.8 ps) to the latest
+  register of `u_lane1` (524.9 ps). The strip's registers now span 35.0 ps
+  (95.3 before the resistance-aware route), and each tap's flops at most
+  24.9 ps; the lane's own tree still spreads its registers over 61.4 ps
+  against a budget of 30 ps below the taps, and its SRAMs lead their
+  registers by up to 46.7 ps. At global route the same flag took the lane's
+  spread from 61.4 to 41.8 ps, but that lane's detailed route held 4
+  violations for 36 iterations and was stopped
+  ([runs/top_resistance_aware_route.rst](runs/top_resistance_aware_route.rst)).
 - The top's static IR drop by `signoff`, 4.69% and 4.70%, where the check
   takes each lane's 45.8 mW at one node although the lane's abstract shows
   all its straps; a `tool:` row. Our own check spreads the current along the
@@ -138,21 +138,22 @@ Open, each with its figure in [signoff/pending](signoff/pending):
 - One arc of the lane's Liberty, the clock-to-output of `win_offset[10]`,
   6.94 ps short of the lane's own timing at FF, 0.07 ps over the 3% allowed.
 - The lane budgets in the four placements: every crossing path meets flat,
-  but the top's share misses by up to 340.4 ps at SS on one broadcast input
-  (`u_lane2/ctl_reverse`; 84.7 ps at worst on the other lanes), and the
-  lane's share by 18.8 ps of hold at FF on `win_offset`. A limit on
+  but the top's share misses by up to 301.7 ps at SS on one broadcast input
+  (`u_lane2/ctl_reverse`; 57.8 ps on `u_lane1`), whose one register drives
+  all four lanes through repair buffers across the strip, and the lane's
+  share by 18.2 ps of hold at FF on `win_offset`. A limit on
   wire length at the top's placement bought 47 ps on the broadcast wires for
   6.8% more cell area and was not taken
   ([runs/top_wire_limit_trial.rst](runs/top_wire_limit_trial.rst)).
 - Mutant survivors that no pin shows: three in the lane and three at the top,
   each with its reason in [tb/README.rst](tb/README.rst).
 
-Weaknesses found in this build, not misses: hold at FF ends under the flow's
-10 ps margin at both levels (lane +9.7 ps, top +8.3 ps in signoff, +6.7 ps in
-the flat timing), since the reroute after each hold repair costs 1 to 3 ps;
-and the top's files up to the clock stage in the build folder were written
-again by a later make of the checks against the final lane views, so only
-the routed stages and the final files are this build's own.
+Weaknesses found in this build, not misses: hold at FF ends at 9.7 ps at
+both levels in signoff and at 6.7 ps in the flat timing, under the flow's
+10 ps margin, since the reroute after each hold repair costs 1 to 3 ps; and
+the lane's and the top's placement stages in this build ran from commit
+c6a1854 (see the status above), so a clean `make` of 65395e9 was not run as
+one piece.
 
 ## RTL freeze
 
@@ -202,7 +203,9 @@ exactly only at a fixed count. The clean run of commit face81b took about
 detailed route took 45 minutes, and the top's global route 21, detailed route
 41, first trim 28 and ECO 29. In the build of commit 091490f the lane's detailed route took 36 minutes,
 its hold ECO 17 to 19 and its last routing stage 13, and the top's global
-route 13, detailed route 36, first trim 25 and each ECO pass 26 to 27. `make handoff` then collects both levels' views with a manifest,
+route 13, detailed route 36, first trim 25 and each ECO pass 26 to 27. In the build of commit 65395e9 the
+top's global route took 11 minutes, detailed route 32, first trim 23 and
+each ECO pass 26, beside a lane run. `make handoff` then collects both levels' views with a manifest,
 and `make liberty-check` and `make boundary-timing` give the lane's Liberty
 against the lane and the lane budgets in the four placements.
 

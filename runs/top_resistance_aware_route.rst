@@ -153,5 +153,17 @@ extraction (61.4 ps). A lane built with the flag (a copy of the tree with
 detailed route. There the router held 4 violations from its 17th iteration
 to its 53rd, two hours in (with 20 minutes paused and the top's build
 beside it), and the run was stopped there, so no routed or extracted figure
-of that lane exists. The violations' places were not read, since the router
-writes its report only at its end.
+of that lane exists. A second detailed route of the same global route, capped
+at 20 iterations (``-droute_end_iter 20``, 6 threads, 43 minutes), ended with
+6 violations, which its report places as follows:
+
+- five within 3 um of each other at x 60.7 to 62.6 um, y 4.0 to 5.8 um, by
+  the reference SRAM's pins at the lane's lower edge: a V4 cut spacing on
+  ``u_reference.macro_data[102]``, shorts between ``net2110`` and ``net2111``
+  on M2 and between ``u_reference.macro_data[62]`` and VSS on M4, and two
+  spacing errors against the supply on M3 and M4;
+- one short on M4 between the window SRAM ``u_window.u_win1.u_macro`` and
+  ``net1700``, at x 31.9 um, y 93.9 um, of the kind that the lane's
+  ``11_fix`` stage clears.
+
+That database was not carried further.

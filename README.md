@@ -118,7 +118,8 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   against a budget of 30 ps below the taps, and its SRAMs lead their
   registers by up to 46.7 ps. At global route the same flag took the lane's
   spread from 61.4 to 41.8 ps, but that lane's detailed route held 4
-  violations for 36 iterations and was stopped
+  violations for 36 iterations and was stopped; a run capped at 20
+  iterations left 6, five of them by the reference SRAM's pins
   ([runs/top_resistance_aware_route.rst](runs/top_resistance_aware_route.rst)).
 - The top's static IR drop by `signoff`, 4.69% and 4.70%, where the check
   takes each lane's 45.8 mW at one node although the lane's abstract shows

@@ -176,6 +176,7 @@ module pme_top
   logic [3:0]      ctl_start;
   logic [3:0][5:0] ctl_row;
   logic            ctl_reverse;
+  logic [3:0]      ctl_reverse_lane;
   logic [3:0]      ctl_pass;
   logic [31:0]     ctl_key;
   logic [2:0]      phase;
@@ -206,6 +207,7 @@ module pme_top
     .ctl_start         (ctl_start),
     .ctl_row           (ctl_row),
     .ctl_reverse       (ctl_reverse),
+    .ctl_reverse_lane  (ctl_reverse_lane),
     .ctl_pass          (ctl_pass),
     .ctl_key           (ctl_key),
     .lane_enable       (lane_enable),
@@ -323,7 +325,7 @@ module pme_top
     .ctl_en      (ctl_en),
     .ctl_start   (ctl_start[0]),
     .ctl_row     (ctl_row[0]),
-    .ctl_reverse (ctl_reverse),
+    .ctl_reverse (ctl_reverse_lane[0]),
     .ctl_pass    (ctl_pass),
     .ctl_key     (ctl_key),
     .fill_valid  (fill_valid),
@@ -348,7 +350,7 @@ module pme_top
     .ctl_en      (ctl_en),
     .ctl_start   (ctl_start[1]),
     .ctl_row     (ctl_row[1]),
-    .ctl_reverse (ctl_reverse),
+    .ctl_reverse (ctl_reverse_lane[1]),
     .ctl_pass    (ctl_pass),
     .ctl_key     (ctl_key),
     .fill_valid  (fill_valid),
@@ -373,7 +375,7 @@ module pme_top
     .ctl_en      (ctl_en),
     .ctl_start   (ctl_start[2]),
     .ctl_row     (ctl_row[2]),
-    .ctl_reverse (ctl_reverse),
+    .ctl_reverse (ctl_reverse_lane[2]),
     .ctl_pass    (ctl_pass),
     .ctl_key     (ctl_key),
     .fill_valid  (fill_valid),
@@ -398,7 +400,7 @@ module pme_top
     .ctl_en      (ctl_en),
     .ctl_start   (ctl_start[3]),
     .ctl_row     (ctl_row[3]),
-    .ctl_reverse (ctl_reverse),
+    .ctl_reverse (ctl_reverse_lane[3]),
     .ctl_pass    (ctl_pass),
     .ctl_key     (ctl_key),
     .fill_valid  (fill_valid),

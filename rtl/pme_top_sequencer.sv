@@ -33,6 +33,7 @@ module pme_top_sequencer
   output logic [3:0]      ctl_start,
   output logic [3:0][5:0] ctl_row,
   output logic            ctl_reverse,
+  output logic [3:0]      ctl_reverse_lane,
   output logic [3:0]      ctl_pass,
   output logic [31:0]     ctl_key,
 
@@ -298,6 +299,27 @@ module pme_top_sequencer
     end
   end
 
+  // Each lane's ctl_reverse comes from a copy of its own, set and toggled with
+  // ctl_reverse, so that the lane input is not driven through the repeater tree of
+  // the strip units' many loads. Each copy toggles on its own output, so synthesis
+  // keeps the four.
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (rst) begin
+        ctl_reverse_lane[lane] <= 1'b0;
+      end
+      else if (tile_start) begin
+        ctl_reverse_lane[lane] <= ctl_reverse_lane[lane];
+      end
+      else if (next_window) begin
+        ctl_reverse_lane[lane] <= 1'b0;
+      end
+      else if (next_pass) begin
+        ctl_reverse_lane[lane] <= !ctl_reverse_lane[lane];
+      end
+    end
+  end
+
   // Mode
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -368,6 +390,13 @@ module pme_top_sequencer
     if (!rst) begin
       assert (!running || enable || phase_q == 3'd0);
       assert (!lane_start || rows_written >= rows_needed_q);
+    end
+  end
+
+  // The lanes' copies always hold the strip's ctl_reverse
+  always @(posedge clk) begin
+    if (!rst) begin
+      assert (ctl_reverse_lane == {4{ctl_reverse}});
     end
   end
 

@@ -2,8 +2,9 @@
 
 THREADS ?= 4
 # Placement and routing repeat exactly only at one thread count, so each level's stages
-# run at the count that built the figures in the README
-LANE_THREADS ?= 6
+# run at the count that built the figures in the README. The stage scripts take their
+# count from THREADS, which the stage rule sets to the level's.
+LANE_THREADS ?= 4
 TOP_THREADS ?= 10
 MODE ?= func
 BUILD := build
@@ -24,7 +25,8 @@ CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 # A stage's log goes to its level's logs folder; a failing stage shows its tail
 define openroad
 	@mkdir -p $(BUILD)/$(1)/logs
-	@start=$$SECONDS; DESIGN=$(1) BUILD_DIR=$(abspath $(BUILD))/$(1) openroad -threads $(if $(filter pme_lane,$(1)),$(LANE_THREADS),$(TOP_THREADS)) -no_init -exit flow/$(2).tcl \
+	@start=$$SECONDS; DESIGN=$(1) BUILD_DIR=$(abspath $(BUILD))/$(1) THREADS=$(if $(filter pme_lane,$(1)),$(LANE_THREADS),$(TOP_THREADS)) \
+	  openroad -threads $(if $(filter pme_lane,$(1)),$(LANE_THREADS),$(TOP_THREADS)) -no_init -exit flow/$(2).tcl \
 	  > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }; \
 	  echo "openroad $(2) ($(1)): $$((SECONDS - start)) s"
 endef

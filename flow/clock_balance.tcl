@@ -1,5 +1,5 @@
 # Late clock cells below a root net, hung on earlier nets of their own tree. Sourced by the
-# clock stages of both levels.
+# lane's clock stage.
 
 proc clock_driver {net} {
   foreach iterm [$net getITerms] {
@@ -34,6 +34,10 @@ proc walk_tree {net gate depth} {
     }
     set inst [$iterm getInst]
     set master [$inst getMaster]
+    # An SRAM hung on the tree is no register, and its clock leads on purpose
+    if {[$master isBlock]} {
+      continue
+    }
     if {[$master isSequential] && ![is_clock_gate $inst]} {
       lappend found [$inst getName]/[[$iterm getMTerm] getName]
       continue
@@ -133,6 +137,10 @@ proc balance_late_cells {root_net label {fixed_pattern {}}} {
           continue
         }
         if {[llength [$net getITerms]] > $balance_fanout} {
+          continue
+        }
+        # An SRAM's own clock net takes no registers
+        if {[llength [lmap iterm [$net getITerms] { expr {[[[$iterm getInst] getMaster] isBlock] ? 1 : [continue]} }]] > 0} {
           continue
         }
         lassign [$other_inst getLocation] other_x other_y

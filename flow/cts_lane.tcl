@@ -24,6 +24,116 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
+# The window SRAMs block every layer up to M4, the lane's only horizontal one for clocks,
+# so a clock wire from one window channel to another goes round a bank. On the lane of
+# commit 65395e9 one builder net fed six leaves in the two outer upper channels through
+# 154.6 um of wire (114.4 um of half-perimeter), and those leaves came out 30 ps later
+# than the rest once routed, against 14 ps at this stage. A clock net with loads in two
+# channels or more gives each channel other than its driver's a buffer of its own at
+# the channel's mouth below the macros, so that its wires meet below the banks.
+proc window_channel {macros x y} {
+  set left {}
+  set right {}
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {$y < [$box yMin] || $y > [$box yMax]} {
+      continue
+    }
+    if {[$box xMax] <= $x && ($left eq {} || [$box xMax] > [[$left getBBox] xMax])} {
+      set left $inst
+    }
+    if {[$box xMin] >= $x && ($right eq {} || [$box xMin] < [[$right getBBox] xMin])} {
+      set right $inst
+    }
+  }
+  if {$left eq {} || $right eq {}} {
+    return {}
+  }
+  set x0 [[$left getBBox] xMax]
+  set x1 [[$right getBBox] xMin]
+  # The channel runs down to the lowest macro of either column
+  set bottom [[$left getBBox] yMin]
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {abs([$box xMax] - $x0) < [um 0.5] || abs([$box xMin] - $x1) < [um 0.5]} {
+      set bottom [expr {min($bottom, [$box yMin])}]
+    }
+  }
+  return [list $x0 $x1 $bottom]
+}
+
+proc iterm_centre {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set channel_macros [block_macros $block]
+set channel_master [[ord::get_db] findMaster $clock_root_cell]
+set channel_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver NULL
+  set groups {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+      continue
+    }
+    set channel [window_channel $channel_macros {*}[iterm_centre $iterm]]
+    if {$channel ne {}} {
+      dict lappend groups $channel $iterm
+    }
+  }
+  if {$driver eq "NULL" || [dict size $groups] < 2} {
+    continue
+  }
+  set own [window_channel $channel_macros {*}[iterm_centre $driver]]
+  dict for {channel iterms} $groups {
+    if {$channel eq $own} {
+      continue
+    }
+    lassign $channel x0 x1 bottom
+    set name clkbuf_channel_$channel_buffers
+    set buffer [odb::dbInst_create $block $channel_master $name]
+    $buffer setLocation [expr {($x0 + $x1) / 2 - [um 0.5]}] [expr {$bottom - [um 2.0]}]
+    $buffer setPlacementStatus PLACED
+    set below [odb::dbNet_create $block clk_channel_$channel_buffers]
+    $below setSigType CLOCK
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $below
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $below
+    puts [format "channel clocks: %s takes %d loads of %s in the channel at x %.1f-%.1f um" $name \
+      [llength $iterms] [$net getName] [dbu_um $x0] [dbu_um $x1]]
+    incr channel_buffers
+  }
+  # A plain buffer left driving only channel buffers goes, and they take its input, so
+  # that the leaves keep their depth in the tree
+  set master [[$driver getInst] getMaster]
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
+  set input [[$driver getInst] findITerm A]
+  if {[string match BUF* [$master getName]] && $input ne "NULL" && [$input getNet] ne "NULL"
+      && [llength $loads] > 0 && [llength [lsearch -all -inline -not [lmap iterm $loads {
+        string match clkbuf_channel_* [[$iterm getInst] getName]
+      }] 1]] == 0} {
+    set above [$input getNet]
+    set gone [$driver getInst]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $above
+    }
+    puts [format "channel clocks: %s removed, its channel buffers on %s" [$gone getName] [$above getName]]
+    odb::dbInst_destroy $gone
+    odb::dbNet_destroy $net
+  }
+}
+puts "channel clocks: $channel_buffers buffers"
+estimate_parasitics -placement
+
 # The builder balances the gated trees and its own register tree only coarsely: on the lane
 # of release 1.0 the groups below the clock pin spread from 22 ps early to 35 ps late here,
 # and from 23 ps early to 61 ps late once routed
@@ -71,9 +181,12 @@ foreach pin $sram_pins {
 }
 
 # Each entry: buffer, position, SRAM pin name, correction and raw estimate
+# A tree net takes one SRAM buffer at most: with four on one net, and their wires out to
+# the SRAMs, the registers below it came out late and the spread went from 24.1 to 50.4 ps
 proc hang_sram_buffers {} {
   global sram_buffers tree_nets target
   set hung {}
+  set taken {}
   foreach entry $sram_buffers {
     lassign $entry buffer x y sram_pin correction
     set input [$buffer findITerm A]
@@ -84,6 +197,9 @@ proc hang_sram_buffers {} {
     set best_error 1e9
     foreach tree $tree_nets {
       lassign $tree net pin arrival tree_x tree_y
+      if {$net in $taken} {
+        continue
+      }
       set distance [dbu_um [expr {abs($tree_x - $x) + abs($tree_y - $y)}]]
       set estimate [expr {$arrival + 25.0 + 0.25 * $distance}]
       set error [expr {abs($estimate + $correction - $target)}]
@@ -94,6 +210,7 @@ proc hang_sram_buffers {} {
       }
     }
     $input connect $best
+    lappend taken $best
     lappend hung [list $buffer $x $y $sram_pin $correction $best_estimate]
   }
   set sram_buffers $hung
@@ -161,6 +278,9 @@ foreach pair $best_hung {
     [[lindex $best 0] getName] [lindex $best 1] $target]
 }
 puts [join $sram_report "\n"]
+# The SRAM buffers still load the nets that they hang on and make the registers below
+# them late (spread 39.0 ps, from 24.1), so the balance runs again (23.1 ps)
+balance_late_cells [[$block findBTerm clk] getNet] lane_after_srams
 detailed_placement
 estimate_parasitics -placement
 

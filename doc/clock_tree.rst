@@ -150,7 +150,21 @@ The lane's tree
 ---------------
 
 The lane's tree is built by OpenROAD's tree builder in ``flow/cts_lane.tcl``
-with the SRAM clock pins taken off the net. The builder balances the gated
+with the SRAM clock pins taken off the net.
+
+The window SRAMs block every layer up to M4, and M4 is the lane's only
+horizontal clock layer, so no clock wire crosses a bank: a net with loads in
+two window channels goes round. On the lane of commit 65395e9 one builder
+net fed six leaves in the two outer upper channels through 154.6 um of wire
+for 114.4 um of half-perimeter, and those leaves came out 30 ps behind the
+rest once routed. So a clock net with loads in two channels or more gives
+each channel other than its driver's a ``BUFx12`` at the channel's mouth,
+2 um below its lowest macro, which takes that channel's loads; the wires
+then meet below the banks. A plain buffer left driving only channel buffers
+is taken out, and they take its input, so the leaves keep their depth (run
+record "Lane: clock nets that cross window channels").
+
+The builder balances the gated
 trees against its own register tree only coarsely (the lane of release 1.0
 spread its registers over 57.9 ps at this stage and 84.2 ps once extracted),
 so ``flow/clock_balance.tcl`` follows it. Each clock cell whose registers
@@ -165,7 +179,11 @@ Each SRAM then gets a buffer beside its clock pin, hung on the tree net that
 puts it 50 ps ahead of the registers' mean, and the buffer takes the size
 (``BUFx2`` to ``BUFx8``) and flavour that come nearest. The tree nets lie
 20 ps apart or more near the macros, so the choice of net alone left the
-SRAMs from 15 ps early to 27 ps late. The lane is routed, extracted and
+SRAMs from 15 ps early to 27 ps late. A tree net takes one SRAM buffer at
+most, and the balance then runs again with the SRAMs left out of the
+register set and off the candidate nets, since the SRAM buffers' loads make
+the registers below their nets late (39.0 ps of spread before that second
+pass and 23.1 ps after it). The lane is routed, extracted and
 given a hold ECO (``10_hold``, the second ECO pass described below). A last
 stage (``11_fix``, ``flow/route_fix.tcl``) routes again the nets of any
 router violation left inside a macro's outline, with the next layer up
@@ -217,8 +235,11 @@ several of the strip's clock nets round the field SRAMs and over the lanes:
 the net from one strip gate to its branch buffers came out 271 um long for
 75.5 um of half-perimeter, and at global route the latest register's clock
 arrived at 746.0 ps at SS, against 550.3 ps with the flag on the same clock
-stage (run record "Top: resistance-aware global route"). The lane's nets
-showed no such detour, and its flags stay empty.
+stage (run record "Top: resistance-aware global route"). The lane's flags
+stay empty: the same flag took the lane's register spread at global route
+from 61.4 to 41.8 ps, but its detailed route did not converge by the
+reference SRAM's pins, and the channel buffers above took it to 27.1 ps
+without it.
 
 Trim after routing
 ------------------

@@ -10,7 +10,7 @@ field SRAMs and the clock tree root. The ports and registers are in
 :doc:`constraints`.
 
 Positions and drops below were read from the routed build of commit
-face81b, and the port latencies from that of commit 091490f, which has the
+face81b, and the port latencies from that of commit 942bc8c, which has the
 same floorplan. The latencies and the drops will change with the
 build that closes the open items, and are updated from it.
 
@@ -62,14 +62,14 @@ take the ``in_*``, ``out_*`` and ``scan_*`` ports that same latency after the
 ``clk`` pin, at every corner, and the registers of the ``reg_*`` ports the
 corresponding latency after the ``clk_reg`` pin. In effect the SoC's tree takes
 each clock pin as a sink with the insertion delay below. The figures are the
-mean arrival at the port registers in the routed build of commit 65395e9, from
+mean arrival at the port registers in the routed build of commit 942bc8c, from
 its sign-off clock check.
 
 ==========  ==============  ======  ======  ======  ======================
 clock       port registers  SS      TT      FF      spread about the mean
 ==========  ==============  ======  ======  ======  ======================
-clk         338             467 ps  354 ps  290 ps  within 16 ps
-clk_reg     82              116 ps  84 ps   66 ps   within 10 ps
+clk         338             480 ps  361 ps  293 ps  within 14 ps
+clk_reg     82              118 ps  85 ps   67 ps   within 10 ps
 ==========  ==============  ======  ======  ======  ======================
 
 The plan gave 450 to 520 ps for ``clk`` at SS. The Liberty views of the
@@ -193,23 +193,25 @@ clocks are stopped at the tree root, so an idle block draws the always-on
 logic's power, the tree's root and leakage.
 
 The specification allows a static drop of 2.5% of the supply, 0.5% inside a
-lane and 2.0% at the top. The sign-off IR check of the top reads 4.69% on VDD
+lane and 2.0% at the top. The sign-off IR check of the top reads 4.70% on VDD
 and 4.70% on VSS, each at a lane's centre, because it takes each lane as one
 node that draws the lane's whole current. Our own check spreads the lane's
 current evenly along its M5 straps, with the same resistances, bumps and
 powers (run record "Top: static drop with the lane current spread"). The
-builds of commits face81b and de442cf give the same figures.
+figures below are from the build of commit 942bc8c; the builds of commits
+face81b and de442cf gave the same top figures within 0.01%, and a lane of
+0.28% and 0.29%.
 
 =====================================  ======  ======  =======
 figure                                 VDD     VSS     limit
 =====================================  ======  ======  =======
-lane, own sign-off                     0.28%   0.29%   0.5%
-top, sign-off IR check                 4.69%   4.70%   2.0%
+lane, own sign-off                     0.28%   0.34%   0.5%
+top, sign-off IR check                 4.70%   4.70%   2.0%
 top, lane current spread               0.75%   1.71%   2.0%
-lane and top together, spread          1.05%   2.00%   2.5%
+lane and top together, spread          1.09%   2.05%   2.5%
 =====================================  ======  ======  =======
 
-The sum adds the lane's worse rail, 0.29%, to each rail of the top.
+The sum adds the lane's worse rail, 0.34%, to each rail of the top.
 
 VSS is closest to its limit. The worst point is the foot of a lane's
 outermost strap in the lower right corner, 45 um from the nearest VSS bump.
@@ -343,11 +345,13 @@ in a copy of the lane's LEF and checked against the routed lane's GDS::
 Items not signed off
 --------------------
 
-These items stand open. The figures are from the build of commit 091490f
+These items stand open. The figures are from the build of commit 942bc8c
 and our own checks on it, and from the lane's floorplan trials. The top's
 ``signoff`` run is open on the static drop, the lane's open verdict and the
 die area; its hold, clock slew and data slew, which failed in the build of
 commit face81b, now pass. The lane's run is open only on its die area. The
+clock skew over every flop and SRAM, open until the build of commit
+65395e9 (108.1 ps at SS), now meets: 85.0 ps SS, 67.4 TT and 57.8 FF. The
 lane outline stays standing at 101.3 x 156.3 um.
 
 .. list-table::
@@ -358,32 +362,27 @@ lane outline stays standing at 101.3 x 156.3 um.
      - figure
      - limit or plan
    * - top static drop (sign-off IR check, a limit of the tool)
-     - 4.69% VDD, 4.70% VSS at the lanes' centres, with each lane at one node.
-       Spread along the lane's straps, 0.75% and 1.71%, and 1.09% and 2.04%
+     - 4.70% VDD, 4.70% VSS at the lanes' centres, with each lane at one node.
+       Spread along the lane's straps, 0.75% and 1.71%, and 1.09% and 2.05%
        with the lane's 0.34%.
      - 2.0% top, 2.5% together
-   * - clock skew over every flop and SRAM (our own check, after extraction)
-     - 129.3 ps SS, 110.2 TT, 102.3 FF. The lane's own tree spreads its
-       registers over 61.4 ps and the strip's local trees spread theirs over
-       95.7 ps below the taps; the SRAMs lead their registers by up to
-       50.4 ps. The taps and lane pins are within 10.7 ps of each other after
-       the two trim passes.
-     - 100 ps, and 30 ps below a tap or lane pin
    * - lane port budgets in the four placements (our own check)
      - Every path across a lane edge meets in the flat timing, but the split
        of the budgets does not hold in every placement. The top's side misses
-       setup at SS by up to 340.4 ps on ``u_lane2/ctl_reverse`` and by up to
-       84.7 ps on the other lanes' broadcast inputs (107.4 ps in the build of
-       commit de442cf), and on three other ports of u_lane2. The lane's side
-       misses hold at FF by up to 18.8 ps on ``win_offset``.
+       setup at SS by 9.1 ps on ``u_lane1/ctl_key[27]`` and 5.7 ps on
+       ``u_lane2/ctl_key[27]`` (340.4 ps on ``u_lane2/ctl_reverse`` in the
+       build of commit 091490f, before each lane had its own ``ctl_reverse``
+       register). The lane's side misses hold at FF by up to 12.8 ps on
+       ``win_offset``; at TT both sides hold.
      - 0 ps on each side
    * - lane Liberty views against the lane's own timing
-     - one arc of 938 outside the limit, the rising clock to output of
-       ``win_offset[10]`` at FF, 6.94 ps faster than the lane's own timing
-       against 6.87 ps allowed (11.9 ps at SS and 8.8 ps at TT lie within
-       3%), because the output tables lump the port's wire into the load and
-       so leave out its delay (run record "Lane views with their
-       parasitics").
+     - the clock to output of ``win_offset[10]`` is faster in the views
+       than in the lane's own timing by 15.48 ps at SS (12.59 ps allowed),
+       10.96 ps at TT (8.82 allowed) and 8.49 ps at FF (6.77 allowed), and
+       that of ``win_offset[13]`` by 6.83 ps at FF (6.77 allowed); 935 to 937
+       of 938 arcs lie within at each corner. The output tables lump the
+       port's wire into the load and so leave out its delay (run record
+       "Lane views with their parasitics").
      - 5 ps or 3%
    * - lane start utilization
      - 31.2%. With the specified window block and reference SRAM the lane's

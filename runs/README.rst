@@ -65,6 +65,14 @@ top, 65395e9 build        detailed     196.7            0.0                -19.7
 top, 65395e9 build        final        152.7            0.0                9.7              2699  17,113  `top_resistance_aware_route`_
 lane, resistance-aware    global       44.2             0.0                10.0   0         2233  17,395  `top_resistance_aware_route`_
 lane, resistance-aware    detailed     stopped                                                            `top_resistance_aware_route`_
+lane, 942bc8c build       clock tree   50.7             0.0                9.8              2198  17,265  `lane_channel_clocks`_
+lane, 942bc8c build       global       71.7             0.0                10.0   0         2237  17,438  `lane_channel_clocks`_
+lane, 942bc8c build       detailed     125.0            0.0                -5.5             2237  17,438  `lane_channel_clocks`_
+lane, 942bc8c build       final        69.4             0.0                7.6              2240  17,466  `lane_channel_clocks`_
+top, 942bc8c build        clock tree   91.8             0.0                10.0             2410  14,470  `lane_channel_clocks`_
+top, 942bc8c build        global       48.5             0.0                6.0    0         2643  16,541  `lane_channel_clocks`_
+top, 942bc8c build        detailed     171.1            0.0                -11.8            2643  16,541  `lane_channel_clocks`_
+top, 942bc8c build        final        75.8             0.0                9.2              2694  17,046  `lane_channel_clocks`_
 ========================  ===========  ===============  =================  =====  ========  ====  ======  ========================
 
 From the routed rows on, slack is with propagated clocks; the extracted row
@@ -97,6 +105,7 @@ macros rather than by the 53% utilization (see `lane_reference_sram`_).
 .. _lane_open_scan_inputs: lane_open_scan_inputs.rst
 .. _lane_mirrored_pins: lane_mirrored_pins.rst
 .. _lane_route_trial: lane_route_trial.rst
+.. _lane_channel_clocks: lane_channel_clocks.rst
 .. _top_scan_enable: top_scan_enable.rst
 .. _check_floorplan_failure: check_floorplan_failure.rst
 .. _patch_width: patch_width.rst

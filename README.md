@@ -24,70 +24,71 @@ constraints in [doc/constraints.rst](doc/constraints.rst), the clock tree in
 
 **The design is not signed off at either level.** Both levels are routed to
 GDS with no DRC or LVS violation. The figures below come from a build of
-commit 65395e9, made by `make` in a fresh build folder: the lane and the
-top's stages up to detailed placement by `make` of commit c6a1854, whose
-scripts for those stages run the same, and the top from its clock stage to
-its views by `make` of 65395e9 (see
-[runs/top_resistance_aware_route.rst](runs/top_resistance_aware_route.rst)).
-That commit makes every global route of the top resistance-aware, after the
-router had sent several of the strip's clock nets round the field SRAMs and
-over the lanes (one gate's net 271 um long for 75.5 um of half-perimeter).
-The lane came out the same as in the build of commit 091490f, its three
-Liberty views byte for byte. Our own checks ran on the same build.
+commit 942bc8c in a fresh build folder: the lane's stages up to detailed
+placement were taken from the build folder of commit 65395e9 (made by `make`
+of commit c6a1854, whose scripts for those stages run the same, at the same
+4 threads), and the lane from its clock stage and the whole top, from
+synthesis, were made by `make` of 942bc8c. That commit gives the lane's clock
+nets that span window channels a buffer at each channel's mouth, since the
+SRAMs block the lane's only horizontal clock layer and one such net ran
+154.6 um round a bank; it hangs one SRAM buffer on a tree net at most and
+balances the tree again after the SRAM buffers
+([runs/lane_channel_clocks.rst](runs/lane_channel_clocks.rst)). Commit
+64cbaa9 before it gives each lane a `ctl_reverse` register of its own. The
+lane's three Liberty views in `views/` and [runs/signoff.csv](runs/signoff.csv)
+were written from this build; our own checks ran on it.
 
 - The lane ends SIGNOFF OPEN with 28 checks passed. Its only open item is the
   die-area goal (15,837 um2 against 13,000), since the lane stands at 31.2%
   start utilization: three floorplans toward the specification's 53% were
   tried and none routes ([runs/lane_lying_trial.rst](runs/lane_lying_trial.rst)).
-- The top ends SIGNOFF OPEN with 25 checks passed (its record check does not
-  apply in a run that renews the record). Open are the static IR drop (a
-  `tool:` row), the lane's open verdict (`levels`) and the die-area goal
-  (87,165 um2 against 82,100). Setup, hold, clock slew and data slew pass in
-  both modes at every corner.
+- The top ends SIGNOFF OPEN with 26 checks passed. Open are the static IR
+  drop (a `tool:` row), the lane's open verdict (`levels`) and the die-area
+  goal (87,165 um2 against 82,100). Setup, hold, clock slew and data slew pass
+  in both modes at every corner.
 
-The top's run was made with `signoff run --record`, which renewed its rows
-of [runs/signoff.csv](runs/signoff.csv); the lane's was a plain run, whose
-figures lie within the recorded ones. Release 1.0 is commit 4b5f4be, signed
-off at neither level; its figures and exit reports are in
-[runs/top_release_build.rst](runs/top_release_build.rst). Since then the
-top's hold, clock slew and data slew have been closed, the skew has fallen
-from 151.7 to 108.1 ps at SS and meets at TT and FF, and the lane's hold at
-FF has risen from 2.2 to 9.7 ps. Every miss is in
+Both runs were made with `signoff run --record`, which renewed their rows of
+[runs/signoff.csv](runs/signoff.csv), so their record checks do not apply.
+Release 1.0 is commit 4b5f4be, signed off at neither level; its figures and
+exit reports are in [runs/top_release_build.rst](runs/top_release_build.rst).
+Since then the top's hold, clock slew and data slew have been closed, the
+skew has fallen from 151.7 to 85.0 ps at SS and meets at every corner, and
+the lane's hold at FF has risen from 2.2 to 9.9 ps. Every miss is in
 [signoff/pending](signoff/pending) with its figure and cause.
 
 ## Targets and results
 
 Unless a row says otherwise, each figure is from the build of commit
-65395e9 described above: `signoff` at each level, or the named make
+942bc8c described above: `signoff` at each level, or the named make
 target of our own checks on the same build. Slack is signoff's, after
 extraction, at every mode and corner.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, lane | 1176 ps, every mode and corner | setup +52.7 ps (func SS, `read_swap` to `target_patch[78]`), hold +27.8 ps SS, +16.6 TT, +9.7 FF; shift +2194.2 / +9.7 ps | signoff, lane |
-| core clock, top | 1176 ps, every mode and corner | setup +157.9 ps (func SS, `out_ready` to the enable of gate `_21267_`); hold +18.5 ps SS, +14.6 TT, +9.7 FF in both modes | signoff, top |
-| flat timing across both levels | no violation | setup +52.7 ps (func SS); hold +18.5 ps SS, +14.6 TT, +6.7 FF; across the lane edges hold is at least +6.7 ps at FF | `make flat-timing`, `make boundary-timing` |
-| lane budgets in four placements | each side within its budget | every crossing path meets; top side -301.7 ps setup at SS (`u_lane2/ctl_reverse`; -57.8 ps on `u_lane1/ctl_reverse`, every other port within), lane side -18.2 ps hold at FF (missed) | `make boundary-timing` |
+| core clock, lane | 1176 ps, every mode and corner | setup +71.0 ps (func SS, `read_swap` to `target_patch[174]`), hold +24.4 ps SS, +15.8 TT, +9.9 FF; shift +2181.0 / +9.9 ps | signoff, lane |
+| core clock, top | 1176 ps, every mode and corner | setup +75.9 ps (func SS, `in_valid` to `u_stream_in.ready_q`); hold +18.2 ps SS, +12.3 TT, +10.0 FF in both modes | signoff, top |
+| flat timing across both levels | no violation | setup +67.3 ps (func SS); hold +18.2 ps SS, +12.3 TT, +9.9 FF; across the lane edges hold is at least +15.4 ps at FF | `make flat-timing`, `make boundary-timing` |
+| lane budgets in four placements | each side within its budget | every crossing path meets; top side -9.1 ps setup at SS (`u_lane1/ctl_key[27]`; -5.7 ps on `u_lane2/ctl_key[27]`, every other port within), lane side -12.8 ps hold at FF on `win_offset` (missed); both sides hold at TT | `make boundary-timing` |
 | steady throughput | at least 485.5 Mpixel/s | 486.04 Mpixel/s | signoff bench, run `workload` |
 | whole-pass throughput | at least 484.0 Mpixel/s | 484.75 Mpixel/s | signoff bench, run `workload` |
-| lane cells | about 21,000 (ceiling 42,000) | 15,324 synthesized, 17,445 routed | signoff, lane |
-| top cells | about 13,500 (ceiling 27,000) | 13,561 synthesized, 17,113 routed | signoff, top |
+| lane cells | about 21,000 (ceiling 42,000) | 15,324 synthesized, 17,466 routed | signoff, lane |
+| top cells | about 13,500 (ceiling 27,000) | 13,591 synthesized, 17,046 routed | signoff, top |
 | lane start utilization | 53% | 31.2% (missed) | `make physical-targets`, lane floorplan trials |
 | die area | lane at most 13,000 um2, top at most 82,100 um2 | lane 15,837, top 87,165 (missed) | signoff goals |
 | lane outline | 1.4:1, about 95 x 133 um | 101.3 x 156.3 um, 1.54:1 | signoff, lane |
 | die | about 205 x 370 um | 209.1 x 416.9 um | signoff, top |
-| tap spread | at most 15 ps | 7.9 ps SS, 3.6 TT, 6.5 FF | `make clock-targets` |
-| insertion delay | at most 595 ps | 524.9 ps SS, 406.7 TT, 340.0 FF | `make clock-targets` |
-| clock skew, flops and SRAMs | at most 100 ps | 108.1 ps SS (missed), 91.8 TT, 82.0 FF | `make clock-targets` |
-| clock slew at register pins | at most 60 ps at TT | top: worst 45.9 ps; lane 25.2 ps | signoff clocks |
-| data slew | at most 320 ps | top: worst 245.1 ps at SS; lane met | signoff electrical |
-| hold buffers | under 10% of cell area | lane 4.0%, top 6.8% (1,805 cells, 184.1 of 2,699.3 um2) | `make physical-targets` |
-| SLVT share | at most 25% of cells | lane 8.6%, top 5.4% | `make physical-targets` |
-| idle standard-cell power | at most 15% of full load | 4.0% (1.049 of 26.021 mW at TT) | `make idle-power` |
-| static IR drop | 0.5% lane, 2.0% top, 2.5% together | lane 0.34%; top 4.69% VDD, 4.70% VSS by signoff (open, `tool:`); top 0.75% VDD, 1.71% VSS with the lanes' current along their straps, 1.09% and 2.04% with the lane | signoff ir, `make ir-sum` ([record](runs/top_ir_spread.rst)) |
-| lane Liberty against the lane | within 5 ps or 3% | 937 of 938 arcs; `win_offset[10]` clock-to-output 6.94 ps short at FF against 6.87 allowed (missed; 11.9 ps at SS and 8.8 at TT are within 3%) | `make liberty-check` in `make handoff` ([record](runs/lane_views_parasitics.rst)) |
-| hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels, with a manifest | 67 files; both LEFs match their GDS; the lane Liberty matches the committed views, and its check against the lane misses on the one arc above at FF | `make handoff` |
-| scan shift | every chain | 3 lane chains of 632, 3 top chains of 1,246 to 1,247 and 84 on `clk_reg`, all pass | `make scan-sim` |
+| tap spread | at most 15 ps | 6.7 ps SS, 3.3 TT, 3.1 FF | `make clock-targets` |
+| insertion delay | at most 595 ps | 507.5 ps SS, 382.5 TT, 312.0 FF | `make clock-targets` |
+| clock skew, flops and SRAMs | at most 100 ps | 85.0 ps SS, 67.4 TT, 57.8 FF; the lane's registers span 30.4 ps at SS (61.4 in the build of commit 65395e9) | `make clock-targets` |
+| clock slew at register pins | at most 60 ps at TT | top: worst 47.9 ps; lane 21.4 ps | signoff clocks |
+| data slew | at most 320 ps | top: worst 222.2 ps at SS; lane 268.7 ps | signoff electrical |
+| hold buffers | under 10% of cell area | lane 4.1%, top 6.8% (1,789 cells, 182.5 of 2,693.6 um2) | `make physical-targets` |
+| SLVT share | at most 25% of cells | lane 8.6%, top 6.4% | `make physical-targets` |
+| idle standard-cell power | at most 15% of full load | 4.0% (1.043 of 26.039 mW at TT) | `make idle-power` |
+| static IR drop | 0.5% lane, 2.0% top, 2.5% together | lane 0.34%; top 4.70% VDD, 4.70% VSS by signoff (open, `tool:`); top 0.75% VDD, 1.71% VSS with the lanes' current along their straps, 1.09% and 2.05% with the lane | signoff ir, `make ir-sum` ([record](runs/top_ir_spread.rst)) |
+| lane Liberty against the lane | within 5 ps or 3% | `win_offset[10]` clock-to-output short by 15.48 ps at SS (12.59 allowed), 10.96 at TT (8.82) and 8.49 at FF (6.77), and `win_offset[13]` by 6.83 ps at FF (missed); 935 to 937 of 938 arcs within at each corner | `make liberty-check` in `make handoff` ([record](runs/lane_views_parasitics.rst)) |
+| hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels, with a manifest | 67 files; both LEFs match their GDS; the lane Liberty matches the committed views, and its check against the lane misses on the arcs above | `make handoff` |
+| scan shift | every chain | 3 lane chains of 632, 3 top chains of 1,248 and 84 on `clk_reg`, all pass | `make scan-sim` |
 | four-state | no X or Z on outputs after reset | pass | `make four-state` |
 | coverage | 90% of lines and branches | lane 100% / 100%, top 100% / 99.6% | signoff coverage |
 | mutants | 26 of 30, 14 of 20 control | lane 29/30 and 18/20, top 28/30 and 19/20 | signoff mutants |
@@ -105,26 +106,17 @@ no violations, with GDS, LEF, Liberty at SS, TT and FF, netlist and SPEF
 its extracted parasitics; the top's scripted H-tree with two trim passes after
 routing, which bring the tap spread within 15 ps at every corner; the top's
 timing in every mode and corner, flat and in signoff; the top's clock slew at
-TT and data slew; hold buffers under 10% at both levels; insertion delay,
+TT and data slew; the clock skew over every flop and SRAM at every corner,
+after the lane's clock nets that spanned window channels were split at the
+channels' mouths; hold buffers under 10% at both levels; insertion delay,
 SLVT share, idle power, our IR sum and the four-state run.
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
-- Clock skew, 108.1 ps at SS against 100 (91.8 TT and 82.0 FF meet). It
-  runs from the field SRAM `u_field.u_field2` (416.8 ps) to the latest
-  register of `u_lane1` (524.9 ps). The strip's registers now span 35.0 ps
-  (95.3 before the resistance-aware route), and each tap's flops at most
-  24.9 ps; the lane's own tree still spreads its registers over 61.4 ps
-  against a budget of 30 ps below the taps, and its SRAMs lead their
-  registers by up to 46.7 ps. At global route the same flag took the lane's
-  spread from 61.4 to 41.8 ps, but that lane's detailed route held 4
-  violations for 36 iterations and was stopped; a run capped at 20
-  iterations left 6, five of them by the reference SRAM's pins
-  ([runs/top_resistance_aware_route.rst](runs/top_resistance_aware_route.rst)).
-- The top's static IR drop by `signoff`, 4.69% and 4.70%, where the check
+- The top's static IR drop by `signoff`, 4.70% and 4.70%, where the check
   takes each lane's 45.8 mW at one node although the lane's abstract shows
   all its straps; a `tool:` row. Our own check spreads the current along the
-  straps: 0.75% VDD and 1.71% VSS at the top, 2.04% with the lane against 2.5%
+  straps: 0.75% VDD and 1.71% VSS at the top, 2.05% with the lane against 2.5%
   ([runs/top_ir_spread.rst](runs/top_ir_spread.rst)). In a top run started
   before the lane's run had written its report, the same check took each lane
   at 0 W and passed at 0.59%; the figures here are from a run after the
@@ -136,25 +128,30 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   459 to 827 nets cross between each window channel and the rest under a
   macro row that blocks both horizontal layers
   ([runs/lane_lying_trial.rst](runs/lane_lying_trial.rst)).
-- One arc of the lane's Liberty, the clock-to-output of `win_offset[10]`,
-  6.94 ps short of the lane's own timing at FF, 0.07 ps over the 3% allowed.
+- The lane's Liberty on the clock-to-output of `win_offset[10]` at every
+  corner (15.48 ps short of the lane's own timing at SS against 12.59
+  allowed) and of `win_offset[13]` at FF. In the build of commit 65395e9 only
+  `win_offset[10]` at FF was over, by 0.07 ps; why the arc grew with the new
+  clock tree was not traced.
 - The lane budgets in the four placements: every crossing path meets flat,
-  but the top's share misses by up to 301.7 ps at SS on one broadcast input
-  (`u_lane2/ctl_reverse`; 57.8 ps on `u_lane1`), whose one register drives
-  all four lanes through repair buffers across the strip, and the lane's
-  share by 18.2 ps of hold at FF on `win_offset`. A limit on
-  wire length at the top's placement bought 47 ps on the broadcast wires for
-  6.8% more cell area and was not taken
+  and `ctl_reverse`, 301.7 ps over in the build of commit 65395e9, is within
+  now that each lane has its own register. The top's share misses by 9.1 ps
+  at SS on `u_lane1/ctl_key[27]` (5.7 ps on `u_lane2`), and the lane's share
+  by 12.8 ps of hold at FF on 57 `win_offset` ports, which the lane's own
+  sign-off passes with +20.8 ps against the same budget; both sides hold at
+  TT. A limit on wire length at the top's placement bought 47 ps on the
+  broadcast wires for 6.8% more cell area and was not taken
   ([runs/top_wire_limit_trial.rst](runs/top_wire_limit_trial.rst)).
 - Mutant survivors that no pin shows: three in the lane and three at the top,
   each with its reason in [tb/README.rst](tb/README.rst).
 
-Weaknesses found in this build, not misses: hold at FF ends at 9.7 ps at
-both levels in signoff and at 6.7 ps in the flat timing, under the flow's
-10 ps margin, since the reroute after each hold repair costs 1 to 3 ps; and
-the lane's and the top's placement stages in this build ran from commit
-c6a1854 (see the status above), so a clean `make` of 65395e9 was not run as
-one piece.
+Weaknesses found in this build, not misses: hold at FF ends at 9.9 ps in
+the lane's signoff and in the flat timing, under the flow's 10 ps margin,
+since the reroute after each hold repair costs a few ps; the top's setup
+slack fell from +157.9 to +75.9 ps at SS, now on the path from the `in_valid`
+port; and the lane's stages up to detailed placement in this build came
+from another build folder (see the status above), so a clean `make` of
+942bc8c was not run as one piece.
 
 ## RTL freeze
 
@@ -164,7 +161,15 @@ report, a review finding or a failing test. One change since, in commit
 stage also feeding the always-on clock gate's enable, so the enable now comes
 from the second stage and a flop that loads a constant on the first edge
 (`rtl/pme_reset_sync.sv`). The lane's netlist is unchanged by it; the lane's
-whole `signoff` run was repeated on the new RTL and passed.
+whole `signoff` run was repeated on the new RTL and passed. A second change,
+in commit 64cbaa9, came from our boundary timing report: the top's one
+`ctl_reverse` register reached u_lane2's input 727 ps after that lane's
+clock, through the repeater tree of its strip loads, so each lane now takes
+`ctl_reverse` from a copy of its own, set and toggled with it
+(`rtl/pme_top_sequencer.sv`), with an assertion that the copies always hold
+the strip's value. The assertion stopped the bench's `workload` run on a
+copy that never toggles. Bench, coverage and mutants passed on the new RTL,
+and the lane is unchanged by it.
 
 ## Tools
 
@@ -197,16 +202,21 @@ rerouted wires), each on the extraction of the stage before
 extraction, the second ECO pass (`10_hold`) and a routing stage for router
 violations left inside a macro (`11_fix`, `flow/route_fix.tcl`). The top's `signoff` run must start after the lane's has
 written its report, which the top's IR and levels checks read. The lane's
-stages run at 6 threads and the top's at 10 (`LANE_THREADS`, `TOP_THREADS`),
+stages run at 4 threads and the top's at 10 (`LANE_THREADS`, `TOP_THREADS`),
 the counts that made the figures above, since placement and routing repeat
-exactly only at a fixed count. The clean run of commit face81b took about
+exactly only at a fixed count. Before commit 942bc8c every stage script took
+its count from `THREADS` (4 unless set), whatever count the stage rule gave
+OpenROAD, so the builds named below ran all their stages at 4 threads. The clean run of commit face81b took about
 3 hours to the top's views on this machine, beside other runs: the lane's
 detailed route took 45 minutes, and the top's global route 21, detailed route
 41, first trim 28 and ECO 29. In the build of commit 091490f the lane's detailed route took 36 minutes,
 its hold ECO 17 to 19 and its last routing stage 13, and the top's global
 route 13, detailed route 36, first trim 25 and each ECO pass 26 to 27. In the build of commit 65395e9 the
 top's global route took 11 minutes, detailed route 32, first trim 23 and
-each ECO pass 26, beside a lane run. `make handoff` then collects both levels' views with a manifest,
+each ECO pass 26, beside a lane run. In the build of commit 942bc8c, with the top at 10
+threads, the lane's detailed route took 31 minutes and its hold ECO 14, and
+the top's global route 10, detailed route 15, first trim 11 and its ECO
+passes 13 and 11, beside sign-off runs. `make handoff` then collects both levels' views with a manifest,
 and `make liberty-check` and `make boundary-timing` give the lane's Liberty
 against the lane and the lane budgets in the four placements.
 

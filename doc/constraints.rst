@@ -150,12 +150,14 @@ total                                             259         367
 The first column is a register for each lane, 130 um from its pin. The
 second is one register for all four lanes near the strip centre, through a
 BUFx4, 50 um of trunk, a BUFx4 for each side and 100 um to each of its two
-lanes. The top drives ``fill_*``, ``ctl_en``, ``ctl_pass``, ``ctl_key`` and
-``rst`` this way, and ``ctl_reverse`` the first way. The strip's own
+lanes. The top drives ``fill_*``, ``ctl_en``, ``ctl_pass`` and
+``rst`` this way, and ``ctl_reverse`` and ``ctl_key`` the first way. The strip's own
 ``ctl_reverse`` also feeds the sequencer, the stream input and the field, and
 on the routed build of commit 139a2a6 its repeater tree (an inverter and
 eleven buffers before u_lane2) put that lane's input 727 ps after the lane's
-clock, so each lane now has a copy of its own. The input delay
+clock, so each lane now has a copy of its own. ``ctl_key`` came 9.1 ps late at
+u_lane1 on the routed build of commit 942bc8c, with its one register 32 bits
+wide serving the four lanes, so each lane now has a copy of that too. The input delay
 is 400 ps, which covers both.
 
 The top's share of a lane output is 130 um of wire (47 ps), at most three
@@ -332,8 +334,8 @@ The four placements are mirror images of one another across the die's two
 centre lines, and so are the wires to the strip if the strip registers are
 placed the same way. A register that serves one lane belongs next to that
 lane's pins. A register that feeds all four (``fill_*``, ``ctl_en``,
-``ctl_pass``, ``ctl_key`` and ``rst``) belongs on the die's
-vertical centre line; ``ctl_reverse`` has a register for each lane. From there every lane pin is 40 to 101 um away along the
+``ctl_pass`` and ``rst``) belongs on the die's
+vertical centre line; ``ctl_reverse`` and ``ctl_key`` have a register for each lane. From there every lane pin is 40 to 101 um away along the
 strip and 51 um across it, about 150 um in all, which is the broadcast
 register's wire in the top's share above (50 um of trunk and 100 um to each
 lane). Off the centre line, the lanes on the far side get more wire than the

@@ -4,6 +4,8 @@ set top_module pme_top
 set clock_period 1176
 set rtl_files [lsort [glob -nocomplain $root_dir/rtl/*.sv]]
 set blackboxes {pme_lane}
+# Each lane's ctl_key has a register of its own (see the sequencer)
+set kept_registers {ctl_key_lane}
 
 # The lanes as hard blocks, from the routed lane's views
 set lane_dir [file join [file dirname $build_dir] pme_lane views]

@@ -25,6 +25,22 @@ read_slang {*}$slang_args {*}$rtl_files
 setattr -unset init
 hierarchy -check -top $top_module
 
+# Registers that the RTL copies on purpose, one copy a destination, are kept, so that
+# merging equal cells does not fold the copies into one (set in the level's settings)
+if {[info exists kept_registers] && [llength $kept_registers] > 0} {
+  yosys proc
+  yosys flatten
+  foreach name $kept_registers {
+    select -set kept w:*$name %ci1 t:\$*dff* %i
+    set flops [tee -q -s result.string select -list @kept]
+    if {[llength $flops] == 0} {
+      error "kept register $name: no flop drives a wire of that name"
+    }
+    setattr -set keep 1 @kept
+    log "kept register $name: [llength $flops] flop cells"
+  }
+}
+
 # Coarse synthesis, flat
 synth -flatten -noabc -run :fine -extra-map $platform_dir/../common/lcu_kogge_stone.v
 synth -top $top_module -noabc -run fine:

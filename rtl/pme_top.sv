@@ -178,7 +178,7 @@ module pme_top
   logic            ctl_reverse;
   logic [3:0]      ctl_reverse_lane;
   logic [3:0]      ctl_pass;
-  logic [31:0]     ctl_key;
+  logic [3:0][31:0] ctl_key_lane;
   logic [2:0]      phase;
   logic            pass_start;
   logic            first_pass;
@@ -209,7 +209,7 @@ module pme_top
     .ctl_reverse       (ctl_reverse),
     .ctl_reverse_lane  (ctl_reverse_lane),
     .ctl_pass          (ctl_pass),
-    .ctl_key           (ctl_key),
+    .ctl_key_lane      (ctl_key_lane),
     .lane_enable       (lane_enable),
     .phase             (phase),
     .pass_start        (pass_start),
@@ -327,7 +327,7 @@ module pme_top
     .ctl_row     (ctl_row[0]),
     .ctl_reverse (ctl_reverse_lane[0]),
     .ctl_pass    (ctl_pass),
-    .ctl_key     (ctl_key),
+    .ctl_key     (ctl_key_lane[0]),
     .fill_valid  (fill_valid),
     .fill_window (fill_window),
     .fill_row    (fill_row),
@@ -352,7 +352,7 @@ module pme_top
     .ctl_row     (ctl_row[1]),
     .ctl_reverse (ctl_reverse_lane[1]),
     .ctl_pass    (ctl_pass),
-    .ctl_key     (ctl_key),
+    .ctl_key     (ctl_key_lane[1]),
     .fill_valid  (fill_valid),
     .fill_window (fill_window),
     .fill_row    (fill_row),
@@ -377,7 +377,7 @@ module pme_top
     .ctl_row     (ctl_row[2]),
     .ctl_reverse (ctl_reverse_lane[2]),
     .ctl_pass    (ctl_pass),
-    .ctl_key     (ctl_key),
+    .ctl_key     (ctl_key_lane[2]),
     .fill_valid  (fill_valid),
     .fill_window (fill_window),
     .fill_row    (fill_row),
@@ -402,7 +402,7 @@ module pme_top
     .ctl_row     (ctl_row[3]),
     .ctl_reverse (ctl_reverse_lane[3]),
     .ctl_pass    (ctl_pass),
-    .ctl_key     (ctl_key),
+    .ctl_key     (ctl_key_lane[3]),
     .fill_valid  (fill_valid),
     .fill_window (fill_window),
     .fill_row    (fill_row),

@@ -35,7 +35,7 @@ module pme_top_sequencer
   output logic            ctl_reverse,
   output logic [3:0]      ctl_reverse_lane,
   output logic [3:0]      ctl_pass,
-  output logic [31:0]     ctl_key,
+  output logic [3:0][31:0] ctl_key_lane,
 
   // Unit control
   output logic            lane_enable,
@@ -281,13 +281,11 @@ module pme_top_sequencer
   always_ff @(posedge clk) begin
     if (rst) begin
       pass_last_q <= 4'd0;
-      ctl_key <= 32'd0;
       ctl_pass <= 4'd0;
       ctl_reverse <= 1'b0;
     end
     else if (tile_start) begin
       pass_last_q <= passes;
-      ctl_key <= key;
     end
     else if (next_window) begin
       ctl_pass <= 4'd0;
@@ -316,6 +314,21 @@ module pme_top_sequencer
       end
       else if (next_pass) begin
         ctl_reverse_lane[lane] <= !ctl_reverse_lane[lane];
+      end
+    end
+  end
+
+  // Each lane's ctl_key comes from a copy of its own, loaded at the tile start,
+  // so that each copy can stand by its lane rather than one register driving
+  // all four across the die. The copies are equal by construction; synthesis
+  // keeps them apart because the flow marks registers named *_lane as kept.
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (rst) begin
+        ctl_key_lane[lane] <= 32'd0;
+      end
+      else if (tile_start) begin
+        ctl_key_lane[lane] <= key;
       end
     end
   end
@@ -397,6 +410,7 @@ module pme_top_sequencer
   always @(posedge clk) begin
     if (!rst) begin
       assert (ctl_reverse_lane == {4{ctl_reverse}});
+      assert (ctl_key_lane == {4{ctl_key_lane[0]}});
     end
   end
 

@@ -169,7 +169,19 @@ clock, through the repeater tree of its strip loads, so each lane now takes
 (`rtl/pme_top_sequencer.sv`), with an assertion that the copies always hold
 the strip's value. The assertion stopped the bench's `workload` run on a
 copy that never toggles. Bench, coverage and mutants passed on the new RTL,
-and the lane is unchanged by it.
+and the lane is unchanged by it. A third change, in commit 99bd8b4, also came
+from the boundary timing report: the top's one 32-bit `ctl_key` register
+reached u_lane1's input 9.1 ps past the top's share at SS on the build of
+commit 942bc8c, so each lane now takes `ctl_key` from a copy of its own,
+loaded with it at the tile start, with an assertion that the four copies
+are equal. Synthesis would merge equal registers, so the top's settings name
+the copies and `flow/synth.tcl` marks their flops as kept (96 more flops);
+the lane's synthesized netlist is byte for byte the same under the new
+script. The assertion stopped the bench's `workload` run at 609 ns on a copy
+of the RTL whose lane-2 copy never loads. On the new RTL, signoff's bench,
+coverage and mutants passed at the top (mutants 27/30 and 19/20; the new
+survivor is an equivalent mutant, see [tb/README.rst](tb/README.rst)), and
+the four-state run passed.
 
 ## Tools
 

@@ -33,11 +33,14 @@ namespace eval pme {
 
     # Lane ports on strip registers, in both modes
     # The lane holds its outputs 50 ps past its mean clock edge, which covers the hold time, skew and OCV of
-    # the strip registers that take them. The load is 130 um of strip wire and a register pin.
+    # the strip registers that take them. The load is 130 um of strip wire and a register pin for setup,
+    # and for hold a register pin beside the lane's pin, as the top places the handoff and winner
+    # registers: with the full load, hold at FF read 22 ps better in the lane alone than at the top.
     variable lane_input 400
     variable lane_output 400
     variable lane_output_hold -50
     variable lane_load 23
+    variable lane_load_min 1
 
     # The top's share of a lane scan port, wired through the strip to the top's pins
     variable scan_feedthrough 300

@@ -11,7 +11,8 @@ set_driving_cell -lib_cell $pme::port_driver -pin Y [all_inputs -no_clocks]
 if {$pme::clock_driver} {
     set_driving_cell -lib_cell $pme::port_driver -pin Y [get_ports clk]
 }
-set_load $pme::lane_load [all_outputs]
+set_load -max $pme::lane_load [all_outputs]
+set_load -min $pme::lane_load_min [all_outputs]
 
 # Port budgets count from the mean clock arrival at the lane's registers
 source /opt/signoff/sdc.tcl

@@ -346,11 +346,7 @@ puts "eco: [llength [$block getInsts]] cells, [dict size $touched] nets rerouted
 global_route {*}$::route_flags -end_incremental -allow_congestion
 
 # A pin that an added cell now crowds can lose its access point (DRT-1231), also on a net
-# that the ECO did not touch. That net's wires go too, and the router runs again. The failed
-# run stops partway and leaves its wires on the rerouted nets, so those go as well and the
-# router starts again from the state that the first run started from: on the top's first
-# pass of the build of commit 87615b2, a run that started from the failed run's wires stood
-# at 759 violations from its 4th to its 55th iteration.
+# that the ECO did not touch. That net's wires go too, and the router runs again.
 set attempts 0
 while 1 {
   utl::teeStringBegin
@@ -371,11 +367,8 @@ while 1 {
   }
   set net [$iterm getNet]
   puts "eco: $pin has no access point, so [$net getName] is routed again"
-  dict set touched [$net getName] $net
-  dict for {name touched_net} $touched {
-    if {[$touched_net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$touched_net getWire]
-    }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
   global_route {*}$::route_flags -start_incremental
   global_route {*}$::route_flags -end_incremental -allow_congestion

@@ -212,7 +212,14 @@ arrivals.
      - 0
 
 All lane inputs are driven by a BUFx4_ASAP7_75t_R, ``clk`` included except in
-the views file, and all outputs drive 23 fF.
+the views file. For setup all outputs drive 23 fF; for hold they drive 1 fF,
+a register pin beside the lane's pin, since the top places the handoff and
+winner registers there. With 23 fF for hold as well, the lane alone read the
+output hold of ``win_offset[4]`` at FF 22 ps better than the top's flat
+timing did (+9.0 against -13.8 ps on the lane's global route of commit
+10e503f, where the flat timing of the build of commit 942bc8c had given
+-12.8 ps on that port of u_lane3), and the lane's repair left those outputs
+short.
 
 At the top, the lanes are macros timed through their views, so the top's
 sign-off times each strip path whole and its SDC names no lane pin. The top

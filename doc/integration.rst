@@ -345,8 +345,12 @@ in a copy of the lane's LEF and checked against the routed lane's GDS::
 Items not signed off
 --------------------
 
-These items stand open. The figures are from the build of commit 942bc8c
-and our own checks on it, and from the lane's floorplan trials. The top's
+These items stand open. The top's figures are from the build of commit
+942bc8c and our own checks on it, the lane's from the build of commit
+87615b2, and the rest from the lane's floorplan trials. The top of the
+current RTL and lane (commit 15a0f72) was routed and trimmed but stalled in
+its first ECO pass, so it has no GDS and no sign-off run yet (run record
+"Top of commit 15a0f72: the first ECO pass stalls"). The top's
 ``signoff`` run is open on the static drop, the lane's open verdict and the
 die area; its hold, clock slew and data slew, which failed in the build of
 commit face81b, now pass. The lane's run is open only on its die area. The
@@ -367,22 +371,23 @@ lane outline stays standing at 101.3 x 156.3 um.
        with the lane's 0.34%.
      - 2.0% top, 2.5% together
    * - lane port budgets in the four placements (our own check)
-     - Every path across a lane edge meets in the flat timing, but the split
-       of the budgets does not hold in every placement. The top's side misses
-       setup at SS by 9.1 ps on ``u_lane1/ctl_key[27]`` and 5.7 ps on
-       ``u_lane2/ctl_key[27]`` (340.4 ps on ``u_lane2/ctl_reverse`` in the
-       build of commit 091490f, before each lane had its own ``ctl_reverse``
-       register). The lane's side misses hold at FF by up to 12.8 ps on
-       ``win_offset``; at TT both sides hold.
+     - On the top of commit 15a0f72 before its ECO, with the lane of commit
+       87615b2, every path across a lane edge meets in the flat timing, the
+       top's setup side is +3.8 ps at SS (-9.1 ps on ``u_lane1/ctl_key[27]``
+       in the build of commit 942bc8c, before each lane had its own
+       ``ctl_key`` register) and the lane's hold side +8.1 ps at FF (-12.8 ps
+       before the lane was repaired at its 1 fF hold load). The top's hold
+       side misses by up to 34.2 ps at SS on six ``scan_in`` pins, which the
+       ECO pads and which that top never reached.
      - 0 ps on each side
    * - lane Liberty views against the lane's own timing
      - the clock to output of ``win_offset[10]`` is faster in the views
-       than in the lane's own timing by 15.48 ps at SS (12.59 ps allowed),
-       10.96 ps at TT (8.82 allowed) and 8.49 ps at FF (6.77 allowed), and
-       that of ``win_offset[13]`` by 6.83 ps at FF (6.77 allowed); 935 to 937
-       of 938 arcs lie within at each corner. The output tables lump the
-       port's wire into the load and so leave out its delay (run record
-       "Lane views with their parasitics").
+       than in the lane's own timing by 21.56 ps at SS (14.29 ps allowed),
+       15.35 ps at TT (9.96 allowed) and 12.74 ps at FF (7.62 allowed); the
+       other 937 arcs lie within at each corner. The output tables lump the
+       port's wire into the load and so leave out its delay, and this port's
+       wire runs 27.2 um with 22 vias where 56 lane pins crowd the east end of
+       the pin edge (run record "Lane views with their parasitics").
      - 5 ps or 3%
    * - lane start utilization
      - 31.2%. With the specified window block and reference SRAM the lane's

@@ -73,6 +73,14 @@ top, 942bc8c build        clock tree   91.8             0.0                10.0 
 top, 942bc8c build        global       48.5             0.0                6.0    0         2643  16,541  `lane_channel_clocks`_
 top, 942bc8c build        detailed     171.1            0.0                -11.8            2643  16,541  `lane_channel_clocks`_
 top, 942bc8c build        final        75.8             0.0                9.2              2694  17,046  `lane_channel_clocks`_
+lane, 87615b2 build       clock tree   50.7             0.0                9.8              2200  17,291  `lane_output_hold_load`_
+lane, 87615b2 build       global       39.3             0.0                10.0   0         2238  17,465  `lane_output_hold_load`_
+lane, 87615b2 build       detailed     146.2            0.0                -8.1             2238  17,465  `lane_output_hold_load`_
+lane, 87615b2 build       final        30.0             0.0                9.2              2241  17,495  `lane_output_hold_load`_
+top, 15a0f72 build        clock tree   98.0             0.0                10.1             2470  14,830  `top_eco_stall`_
+top, 15a0f72 build        global       125.5            0.0                6.2    0         2686  16,752  `top_eco_stall`_
+top, 15a0f72 build        detailed     274.4            0.0                -25.4            2686  16,752  `top_eco_stall`_
+top, 15a0f72 build        first ECO    stopped                                                            `top_eco_stall`_
 ========================  ===========  ===============  =================  =====  ========  ====  ======  ========================
 
 From the routed rows on, slack is with propagated clocks; the extracted row
@@ -90,12 +98,13 @@ Cells at first synthesis
 =====  ======  =====  ======  =====  =====  ============
 level  cells   LVT    RVT     SLVT   flops  clock gates
 =====  ======  =====  ======  =====  =====  ============
-lane   15,259  13.9%  74.1%   12.0%  1,896  15
-top    13,593  29.5%  64.1%   6.3%   3,828  104
+lane   15,324  14.1%  72.8%   13.1%  1,896  15
+top    13,838  29.8%  63.9%   6.4%   3,929  104
 =====  ======  =====  ======  =====  =====  ============
 
 The first synthesis of the RTL gave 13,007 cells for the lane and 14,396 for
-the top, at ``PATCH_W`` 6; the table holds the current RTL, at ``PATCH_W`` 8.
+the top, at ``PATCH_W`` 6; the table holds the current RTL, at ``PATCH_W`` 8, as
+synthesized in the builds of commit 87615b2 (lane) and 15a0f72 (top).
 Synthesis maps at SS with no adder map, Yosys's own ABC pass off and LVT, RVT
 and SLVT together; it stops if SLVT exceeds a quarter of the cells. The lane is
 at 73% of the 21,000 cells planned for it, so its floorplan is set by its
@@ -106,6 +115,8 @@ macros rather than by the 53% utilization (see `lane_reference_sram`_).
 .. _lane_mirrored_pins: lane_mirrored_pins.rst
 .. _lane_route_trial: lane_route_trial.rst
 .. _lane_channel_clocks: lane_channel_clocks.rst
+.. _lane_output_hold_load: lane_output_hold_load.rst
+.. _top_eco_stall: top_eco_stall.rst
 .. _top_scan_enable: top_scan_enable.rst
 .. _check_floorplan_failure: check_floorplan_failure.rst
 .. _patch_width: patch_width.rst

@@ -150,3 +150,14 @@ distances between cell origins and pins, not routed lengths. The lane's views
 in the build folder were written again during this work, and the run above
 read them after that. The lane side was not timed on the lane alone, so only
 the FF output hold was compared with the lane's sign-off.
+
+Later: the cause of the hold split
+----------------------------------
+
+The difference between the lane's own output hold and this split was traced
+later to the lane's output load: the lane's SDC loaded every output with
+23 fF for hold as well as for setup, where the top's handoff registers stand
+beside the lane's pins. With 1 fF for hold the lane alone reads what the
+split reads, and the lane is now repaired for it (`lane_output_hold_load`_).
+
+.. _lane_output_hold_load: lane_output_hold_load.rst

@@ -38,3 +38,32 @@ port wire of the lane's outputs. It stays open in ``signoff/pending`` as
 The latency moved the top's tree: the strip's registers are now padded below
 their taps to 227.8 ps instead of 182.6 ps, which the top's rebuild of commit
 face81b shows.
+
+The port wire of ``win_offset[10]``
+-----------------------------------
+
+The wire was traced on a routed lane made by ``make`` of commit 10e503f
+(whose views are byte for byte those of the build of commit 942bc8c) and on that of commit
+87615b2, with sta at FF on the views' SDC, the 23 fF load and the lane's SPEF
+for the corner, and with the routed database read in OpenROAD's Python.
+
+=====================================  ======================  ======================
+``win_offset[10]``, FF                 lane of 10e503f         lane of 87615b2
+=====================================  ======================  ======================
+output buffer to pin, placed           3.1 um                  3.1 um
+output buffer to pin, routed           7.3 um                  7.6 um
+routed wire                            17.3 um, 20 vias        27.2 um, 22 vias
+wire on M2 / M3 / M4 / M5              0.7 / 2.1 / 5.1 / 9.4   0.7 / 4.6 / 10.1 / 11.9
+wire delay into 23 fF                  16.05 ps                21.58 ps
+Liberty against the lane's timing      -8.49 ps (6.77 allowed) -12.74 ps (7.62 allowed)
+=====================================  ======================  ======================
+
+All 247 lane pins are on M5 along the south edge, two tracks apart at the
+least (the floorplan's ``place_pins -min_distance 2 -min_distance_in_tracks``).
+56 of them, ``win_offset[10]`` among them, fall in the 6 um at the east end of
+the pin edge (x = 58 to 64 um), so the router reaches this pin round its
+neighbours' wires, and the output buffer, which moved about 6 um up between
+detailed placement and the routed database (which stage moved it was not
+traced), stands several rows away. Spreading those pins, or keeping the
+output buffers' sites beside their pins through the repairs, would shorten
+the wire; neither was built. The arc stays open in ``signoff/pending``.

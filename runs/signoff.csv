@@ -6,18 +6,18 @@ pme_lane,bench_pass_mpixel_per_s,486.04
 pme_lane,bench_pass_total_mpixel_per_s,484.75
 pme_lane,bench_tile_end_ns,58987.6
 pme_lane,bench_tile_start_ns,594.8
-pme_lane,cell_area_um2,2239.91
+pme_lane,cell_area_um2,2240.67
 pme_lane,core_area_um2,15285
 pme_lane,die_area_um2,15836.9
 pme_lane,excepted_endpoints,0
 pme_lane,exceptions,1
-pme_lane,hold_slack_ns,0.009891
+pme_lane,hold_slack_ns,0.009724
 pme_lane,period_ns,1.176
-pme_lane,power_mw,45.8496
-pme_lane,setup_slack_ns,0.07098
+pme_lane,power_mw,45.8645
+pme_lane,setup_slack_ns,0.02996
 pme_lane,synth_cells,15324
 pme_lane,timed_endpoints,9362
-pme_lane,wire_length_um,142218
+pme_lane,wire_length_um,143704
 pme_top,bench_cycles,49654
 pme_top,bench_idle_end_ns,23138.4
 pme_top,bench_idle_start_ns,2638.8

@@ -1,0 +1,82 @@
+Top of commit 15a0f72: the first ECO pass stalls
+================================================
+
+The top was built by ``make`` of commit 87615b2 (the checkout moved to commit
+15a0f72, which changes only the committed lane views, before its global
+route) in the empty build folder whose lane is described in
+`lane_output_hold_load`_, at 10 threads, from synthesis. It is the first top
+with a ``ctl_key`` register for each lane (commit 99bd8b4) and the first on
+the lane whose outputs are repaired for hold at 1 fF. It did not reach GDS.
+
+Stages
+------
+
+=================  ======  ======================================================
+stage              time    result
+=================  ======  ======================================================
+synthesis          17 s    13,838 cells, 3,929 flops (96 more than before, the
+                           ``ctl_key`` copies)
+clock tree         272 s   WNS +98.0 ps, hold +10.1 ps, 14,830 cells
+global route       1039 s  WNS +125.5 ps, hold +6.2 ps, overflow 0, 16,752 cells
+detailed route     1459 s  WNS +274.4 ps, hold -25.4 ps (before the ECO);
+                           1 router violation (M3 spacing at ``u_field2``)
+first clock trim   1727 s  tap spread 3.5 / 3.5 / 5.7 ps (SS / TT / FF), 190
+                           cells changed, 8 nets rerouted; 94 router violations
+                           left, metal spacing on M1 and M2 (67 name VDD or
+                           VSS, 26 clock nets, one is the detailed route's)
+second clock trim  40 s    tap spread 4.8 / 3.8 / 7.0 ps; 2 cells changed,
+                           nothing rerouted; the 94 violations stay
+first ECO pass     stopped see below
+=================  ======  ======================================================
+
+The first ECO pass sized 18 clock drivers for slew, added 496 hold buffers
+and 26 delay buffers at the lanes' scan inputs and rerouted 1,072 nets. Its
+detailed route stopped at half of its first iteration on a pin without
+access, ``u_field.ram_write_data[350]$_DFFE_PP_/SE`` (DRT-1231), with 758
+violations by then. The ECO's retry removes that pin's net's wires and
+routes again in the same session. The retry began with the same 758
+violations, ended its first iteration at 7,687, then 1,469, 1,282 and 774,
+and stood at 759 from its 4th iteration to its 55th (about 85 s an
+iteration on one thread), when the run was stopped.
+
+Commit dca609b let the retry also remove the wires of every net that the
+ECO reroutes. Run again from the second trim's database, the pass stopped
+on the same pin, and its retry began with the same 758 violations and went
+through the same counts (1,956, 2,225, 3,477, 3,603, 4,227, 4,424 within
+its first iteration), so the change did not alter what the retry starts
+from. That run was stopped too, and commit 9787980 takes the change back.
+The wires that the retry starts from therefore lie outside the nets that
+the ECO reroutes, or in the router's own state; which, was not traced.
+
+Also not traced: why the first trim left 94 violations at the clock cells
+it resized, which the trims of earlier builds did not (its detailed route
+took 29 minutes, against 11 in the build of commit 942bc8c).
+
+Lane budgets on this top before its ECO
+---------------------------------------
+
+``scripts/boundary_timing.tcl`` ran on the second trim's database (netlist
+and DEF written from it, its extracted SPEF) with the lane of commit
+87615b2, in ``func`` at each corner. The top's hold repair had not run, so
+the top's own hold side is not meaningful here; the top's setup side and
+the lane's sides are.
+
+======  ==================  ==================  ==================
+corner  flat (setup/hold)   top side            lane side
+======  ==================  ==================  ==================
+SS      280.3 / 55.6        3.8 / -34.2         101.0 / 66.1
+TT      376.0 / 22.9        112.2 / -24.7       165.2 / 35.4
+FF      430.3 / 6.6         168.7 / -20.0       201.5 / 8.1
+======  ==================  ==================  ==================
+
+Every path across a lane edge meets flat. Against the build of commit
+942bc8c, the top's setup side rose from -9.1 ps (``u_lane1/ctl_key[27]``)
+to +3.8 ps (``u_lane2``'s strip inputs), now that each lane has its own
+``ctl_key`` register, and the lane's hold side from -12.8 ps at FF to
++8.1 ps, now that the lane is repaired at the 1 fF load. The only ports
+under their budget at each corner are the six ``scan_in`` pins of u_lane0
+and u_lane3 on the top's hold side (-34.2 ps at SS, -20.0 at FF), the pins
+at which the ECO adds its delay buffers, which this top never reached. The
+split cannot be called met until a top of this RTL passes its ECO.
+
+.. _lane_output_hold_load: lane_output_hold_load.rst

@@ -34,8 +34,7 @@ and 26 delay buffers at the lanes' scan inputs and rerouted 1,072 nets. Its
 detailed route stopped at half of its first iteration on a pin without
 access, ``u_field.ram_write_data[350]$_DFFE_PP_/SE`` (DRT-1231), with 758
 violations by then. That pin is the scan enable of a strip flop at
-(158.4, 221.4) um, on ``net482``, a scan-enable branch of 27 loads that the
-ECO did not touch. The ECO's retry removes that pin's net's wires and
+(158.4, 221.4) um, on ``net482``, a scan-enable branch of 27 loads. The ECO's retry removes that pin's net's wires and
 routes again in the same session. The retry began with the same 758
 violations, ended its first iteration at 7,687, then 1,469, 1,282 and 774,
 and stood at 759 from its 4th iteration to its 55th (about 85 s an

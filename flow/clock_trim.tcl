@@ -21,6 +21,23 @@ foreach corner $corner_names {
 }
 set stage_start [clock seconds]
 
+# The clock tree builder gives the root nets of the strip's local trees a non-default rule
+# (double spacing). The detailed router checks wires that it reads back from the database
+# against that rule at their pin access, which it did not do while routing them: on the
+# routed top of commit 15a0f72, with nothing changed, one detailed-route iteration flagged
+# 94 metal-spacing violations on M1 and M2 between those 29 nets and the supply rails, and
+# 1 (the route's own) with the rule taken off. The trim's reroute then never ended below
+# them. The rule has served once the tree is routed: every net drops it here, the wires
+# stay as routed, and a net that this trim or the ECO routes again takes the default rule.
+set released 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr released
+  }
+}
+puts "clock trim: $released nets drop their non-default rule"
+
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]

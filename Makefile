@@ -31,6 +31,23 @@ define openroad
 	  echo "openroad $(2) ($(1)): $$((SECONDS - start)) s"
 endef
 
+# A routed stage that stops on a pin without an access point exits with code 3 after naming
+# the pin's net (flow/route_access.tcl), and runs again from its source database with that
+# net's wires removed, at most four times; each run keeps its log
+define openroad_retry
+	@mkdir -p $(BUILD)/$(1)/logs
+	@start=$$SECONDS; for attempt in 1 2 3 4; do \
+	  DESIGN=$(1) BUILD_DIR=$(abspath $(BUILD))/$(1) THREADS=$(if $(filter pme_lane,$(1)),$(LANE_THREADS),$(TOP_THREADS)) ROUTE_ATTEMPT=$$attempt \
+	    openroad -threads $(if $(filter pme_lane,$(1)),$(LANE_THREADS),$(TOP_THREADS)) -no_init -exit flow/$(2).tcl \
+	    > $(BUILD)/$(1)/logs/$(2).log 2>&1; rc=$$?; \
+	  [ $$rc -eq 3 ] || break; \
+	  cp $(BUILD)/$(1)/logs/$(2).log $(BUILD)/$(1)/logs/$(2)_run$$attempt.log; \
+	  echo "openroad $(2) ($(1)): run $$attempt stopped: $$(grep -h "route access:" $(BUILD)/$(1)/logs/$(2).log | tail -1)"; \
+	done; \
+	[ $$rc -eq 0 ] || { tail -30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }; \
+	echo "openroad $(2) ($(1)): $$((SECONDS - start)) s"
+endef
+
 define yosys
 	@mkdir -p $(BUILD)/$(1)/logs
 	@start=$$SECONDS; DESIGN=$(1) BUILD_DIR=$(abspath $(BUILD))/$(1) yosys -c flow/synth.tcl > $(BUILD)/$(1)/logs/synth.log 2>&1 \
@@ -90,8 +107,8 @@ $(LANE)/9_route.spef: $(LANE)/9_route.odb flow/extract.tcl
 $(LANE)/10_hold.odb: export ECO_SOURCE = 9_route
 $(LANE)/10_hold.odb: export ECO_STAGE = 10_hold
 $(LANE)/10_hold.odb: export ECO_CLOCK_SIZING = 0
-$(LANE)/10_hold.odb: $(LANE)/9_route.odb $(LANE)/9_route.spef flow/eco.tcl
-	$(call openroad,pme_lane,eco)
+$(LANE)/10_hold.odb: $(LANE)/9_route.odb $(LANE)/9_route.spef flow/eco.tcl flow/route_access.tcl
+	$(call openroad_retry,pme_lane,eco)
 
 $(LANE)/11_fix.odb: export FIX_SOURCE = 10_hold
 $(LANE)/11_fix.odb: export FIX_STAGE = 11_fix
@@ -233,15 +250,15 @@ $(TOP_EXTRACTS): $(TOP)/%.spef: $(TOP)/%.odb flow/extract.tcl
 $(TOP)/10_trim.odb: export TRIM_SOURCE = 9_route
 $(TOP)/10_trim.odb: export TRIM_STAGE = 10_trim
 $(TOP)/10_trim.odb: export TRIM_SIZES = 1
-$(TOP)/10_trim.odb: $(TOP)/9_route.odb $(TOP)/9_route.spef flow/clock_trim.tcl
-	$(call openroad,pme_top,clock_trim)
+$(TOP)/10_trim.odb: $(TOP)/9_route.odb $(TOP)/9_route.spef flow/clock_trim.tcl flow/route_access.tcl
+	$(call openroad_retry,pme_top,clock_trim)
 	@mv $(TOP)/logs/clock_trim.log $(TOP)/logs/clock_trim_10.log
 
 $(TOP)/11_trim.odb: export TRIM_SOURCE = 10_trim
 $(TOP)/11_trim.odb: export TRIM_STAGE = 11_trim
 $(TOP)/11_trim.odb: export TRIM_SIZES = 0
-$(TOP)/11_trim.odb: $(TOP)/10_trim.odb $(TOP)/10_trim.spef flow/clock_trim.tcl
-	$(call openroad,pme_top,clock_trim)
+$(TOP)/11_trim.odb: $(TOP)/10_trim.odb $(TOP)/10_trim.spef flow/clock_trim.tcl flow/route_access.tcl
+	$(call openroad_retry,pme_top,clock_trim)
 	@mv $(TOP)/logs/clock_trim.log $(TOP)/logs/clock_trim_11.log
 
 $(TOP)/12_eco.odb: export ECO_SOURCE = 11_trim
@@ -249,8 +266,8 @@ $(TOP)/12_eco.odb: export ECO_STAGE = 12_eco
 # Set here too, since a target's variables reach its prerequisites: without it the first
 # pass took the second pass's ECO_CLOCK_SIZING = 0
 $(TOP)/12_eco.odb: export ECO_CLOCK_SIZING = 1
-$(TOP)/12_eco.odb: $(TOP)/11_trim.odb $(TOP)/11_trim.spef flow/eco.tcl
-	$(call openroad,pme_top,eco)
+$(TOP)/12_eco.odb: $(TOP)/11_trim.odb $(TOP)/11_trim.spef flow/eco.tcl flow/route_access.tcl
+	$(call openroad_retry,pme_top,eco)
 	@mv $(TOP)/logs/eco.log $(TOP)/logs/eco_12.log
 
 # The first ECO sizes clock drivers for slew, and its reroute moves their arrivals after
@@ -259,8 +276,8 @@ $(TOP)/12_eco.odb: $(TOP)/11_trim.odb $(TOP)/11_trim.spef flow/eco.tcl
 $(TOP)/13_hold.odb: export ECO_SOURCE = 12_eco
 $(TOP)/13_hold.odb: export ECO_STAGE = 13_hold
 $(TOP)/13_hold.odb: export ECO_CLOCK_SIZING = 0
-$(TOP)/13_hold.odb: $(TOP)/12_eco.odb $(TOP)/12_eco.spef flow/eco.tcl
-	$(call openroad,pme_top,eco)
+$(TOP)/13_hold.odb: $(TOP)/12_eco.odb $(TOP)/12_eco.spef flow/eco.tcl flow/route_access.tcl
+	$(call openroad_retry,pme_top,eco)
 	@mv $(TOP)/logs/eco.log $(TOP)/logs/eco_13.log
 
 $(TOP)/final.odb: export FINAL_SOURCE = 13_hold

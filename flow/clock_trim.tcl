@@ -1,6 +1,7 @@
 # Clock trim on the routed top: late branches of the H-tree and late groups below the strip's
 # taps are made faster, early ones are never delayed
 source [file join [file dirname [info script]] openroad.tcl]
+source [file join [file dirname [info script]] route_access.tcl]
 
 # A second pass runs on the first one's output and its own extraction, with TRIM_SIZES=0 so
 # that no wire moves again: a rerouted net of a grown cell comes out shorter or longer than
@@ -455,6 +456,11 @@ if {[llength $grown] == 0} {
       }
     }
   }
+  # Nets whose pin lost its access point in an earlier run of this stage
+  set access_nets [access_nets $trim_stage]
+  dict for {name net} $access_nets {
+    dict set touched $name $net
+  }
   dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -464,33 +470,8 @@ if {[llength $grown] == 0} {
   global_route {*}$::route_flags -end_incremental -allow_congestion
 
   # A pin that a grown cell now crowds can lose its access point (DRT-1231), also on a net
-  # that the trim did not touch. That net's wires go too, and the router runs again.
-  set attempts 0
-  while {[dict size $touched] > 0} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $build_dir/reports/$trim_stage.drc.rpt -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    if {![regexp {Pin (\S+) does not have access point} $log line pin] || [incr attempts] > 8} {
-      error "clock trim: detailed route failed: $message"
-    }
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL"} {
-      set iterm [$block findITerm [string map {\\ {}} $pin]]
-    }
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "clock trim: no net on $pin, which has no access point"
-    }
-    set net [$iterm getNet]
-    puts "clock trim: $pin has no access point, so [$net getName] is routed again"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    global_route {*}$::route_flags -start_incremental
-    global_route {*}$::route_flags -end_incremental -allow_congestion
-  }
+  # that the trim did not touch; the stage then runs again (flow/route_access.tcl)
+  detailed_route_or_exit $trim_stage -output_drc $build_dir/reports/$trim_stage.drc.rpt -verbose 1
 
   filler_placement [fill_cells]
   global_connect

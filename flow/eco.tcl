@@ -1,5 +1,6 @@
 # Timing and slew ECO on the routed block, with its extracted parasitics
 source [file join [file dirname [info script]] openroad.tcl]
+source [file join [file dirname [info script]] route_access.tcl]
 
 # Margins on extracted parasitics for what the reroute of the touched nets may add. With
 # a 30 ps hold margin the repair could not reach it on part of 5,017 endpoints, and its
@@ -337,42 +338,25 @@ if {[file exists $drc_report]} {
     }
   }
 }
+# Nets whose pin lost its access point in an earlier run of this stage
+set access_nets 0
+dict for {name net} [access_nets $eco_stage] {
+  if {![dict exists $touched $name]} {
+    dict set touched $name $net
+    incr access_nets
+  }
+}
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [llength [$block getInsts]] cells, [dict size $touched] nets rerouted, $drc_nets of them for router violations"
+puts "eco: [llength [$block getInsts]] cells, [dict size $touched] nets rerouted, $drc_nets of them for router violations, $access_nets for pins without access"
 global_route {*}$::route_flags -end_incremental -allow_congestion
 
 # A pin that an added cell now crowds can lose its access point (DRT-1231), also on a net
-# that the ECO did not touch. That net's wires go too, and the router runs again.
-set attempts 0
-while 1 {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $build_dir/reports/$eco_stage.drc.rpt -verbose 1} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  if {![regexp {Pin (\S+) does not have access point} $log line pin] || [incr attempts] > 8} {
-    error "eco: detailed route failed: $message"
-  }
-  set iterm [$block findITerm $pin]
-  if {$iterm eq "NULL"} {
-    set iterm [$block findITerm [string map {\\ {}} $pin]]
-  }
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "eco: no net on $pin, which has no access point"
-  }
-  set net [$iterm getNet]
-  puts "eco: $pin has no access point, so [$net getName] is routed again"
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  global_route {*}$::route_flags -start_incremental
-  global_route {*}$::route_flags -end_incremental -allow_congestion
-}
+# that the ECO did not touch; the stage then runs again (flow/route_access.tcl)
+detailed_route_or_exit $eco_stage -output_drc $build_dir/reports/$eco_stage.drc.rpt -verbose 1
 
 filler_placement [fill_cells]
 global_connect

@@ -266,7 +266,7 @@ $(TOP)/12_eco.odb: export ECO_STAGE = 12_eco
 # Set here too, since a target's variables reach its prerequisites: without it the first
 # pass took the second pass's ECO_CLOCK_SIZING = 0
 $(TOP)/12_eco.odb: export ECO_CLOCK_SIZING = 1
-$(TOP)/12_eco.odb: $(TOP)/11_trim.odb $(TOP)/11_trim.spef flow/eco.tcl flow/route_access.tcl
+$(TOP)/12_eco.odb: $(TOP)/11_trim.odb $(TOP)/11_trim.spef flow/eco.tcl flow/route_access.tcl flow/clock_report.tcl $(LANE)/reports/clock_latency.txt
 	$(call openroad_retry,pme_top,eco)
 	@mv $(TOP)/logs/eco.log $(TOP)/logs/eco_12.log
 
@@ -276,7 +276,7 @@ $(TOP)/12_eco.odb: $(TOP)/11_trim.odb $(TOP)/11_trim.spef flow/eco.tcl flow/rout
 $(TOP)/13_hold.odb: export ECO_SOURCE = 12_eco
 $(TOP)/13_hold.odb: export ECO_STAGE = 13_hold
 $(TOP)/13_hold.odb: export ECO_CLOCK_SIZING = 0
-$(TOP)/13_hold.odb: $(TOP)/12_eco.odb $(TOP)/12_eco.spef flow/eco.tcl flow/route_access.tcl
+$(TOP)/13_hold.odb: $(TOP)/12_eco.odb $(TOP)/12_eco.spef flow/eco.tcl flow/route_access.tcl flow/clock_report.tcl $(LANE)/reports/clock_latency.txt
 	$(call openroad_retry,pme_top,eco)
 	@mv $(TOP)/logs/eco.log $(TOP)/logs/eco_13.log
 

@@ -33,6 +33,71 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 report_figures ${eco_stage}_before
 
+# Lane input budgets. The lane is closed against its own SDC, which has every strip input
+# arrive 400 ps (pme::lane_input) after the mean clock at the lane's registers; the top sees
+# only the lane's Liberty setup at the pin, hundreds of ps looser. On the build of commit
+# 64a87cf the first pass put a 114 ps hold cell on the register that feeds fill_data[45] of
+# all four lanes, ahead of the fork, and u_lane2's pin ended 12.6 ps past its budget at SS
+# (scripts/boundary_timing.tcl), 3.8 ps inside it before the pass. Each strip input of a lane
+# therefore gets a maximum delay that puts its required time at the budget point: the
+# capture clock's early arrival at the lane's pin at SS, plus the lane's own latency and the
+# budget, less a margin. The boundary check takes the point from the flat tree, and on that
+# build it lay 12.9 ps earlier than this one: the lane's registers sat 220.6 ps behind its
+# pin there against the 230.2 ps of the lane alone, and the derate down to the lane's first
+# clock load was 3.3 ps more; the lane's port wire added 1.6 ps. The margin covers those.
+# The repairs below then keep to the budget.
+set lane_budget_margin 15.0
+set lane_budget_pins 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "pme_lane"} {
+    continue
+  }
+  if {![info exists lane_latency_ss]} {
+    set clock_report_procs_only 1
+    source [file join [file dirname [info script]] clock_report.tcl]
+    set lane_latency_ss [lindex [lane_latency SS 0] 0]
+  }
+  set lane [$inst getName]
+  set pins [get_pins -quiet [lmap pattern {rst ctl_* fill_* cur_offset* nbr_offset*} { string cat $lane/ $pattern }]]
+  set pins [lmap pin $pins { expr {[get_property $pin direction] eq "input" ? $pin : [continue]} }]
+  # The capture clock's arrival at the lane's pin, from a setup path to one of its inputs
+  sta::redirect_string_begin
+  report_checks -path_delay max -format full_clock_expanded -corner SS -to [lindex $pins 0]
+  set text [sta::redirect_string_end]
+  set capture {}
+  foreach line [split $text "\n"] {
+    if {[regexp "^\\s+\[-0-9.\]+\\s+(\[-0-9.\]+) \\^ [string map {. \\.} $lane]/clk " $line -> time]} {
+      set capture $time
+    }
+  }
+  if {$capture eq ""} {
+    error "eco: no capture clock at $lane/clk in the setup path to [get_full_name [lindex $pins 0]]"
+  }
+  set budget [expr {$capture - $pme::clk_period + $lane_latency_ss + $pme::lane_input - $lane_budget_margin}]
+  foreach pin $pins {
+    # The required time that the clock gives now, less the budget's, comes off the period
+    set required {}
+    foreach edge {rise fall} {
+      set arrival [get_property $pin arrival_max_$edge]
+      set slack [get_property $pin slack_max_$edge]
+      if {[string is double -strict $arrival] && [string is double -strict $slack] && abs($slack) < 1e9} {
+        lappend required [expr {$arrival + $slack}]
+      }
+    }
+    if {[llength $required] == 0} {
+      continue
+    }
+    set tighter [expr {[tcl::mathfunc::min {*}$required] - $budget}]
+    if {$tighter > 0} {
+      set_max_delay [expr {$pme::clk_period - $tighter}] -to $pin
+      incr lane_budget_pins
+    }
+  }
+  puts [format "eco: %s, capture clock at its pin %.1f ps, budget point %.1f ps at SS" $lane \
+    [expr {$capture - $pme::clk_period}] $budget]
+}
+puts "eco: $lane_budget_pins lane inputs held to their budget"
+
 # Where each cell stands now, so that the nets of what moves can be rerouted
 set before {}
 foreach inst [$block getInsts] {

@@ -150,12 +150,15 @@ for {set pass 0} {$pass < 2} {incr pass} {
 source $platform_dir/openRoad/make_tracks.tcl
 
 # Every pin on the south edge, so one assignment serves R0, MY, R180 and MX, and
-# none under the reference SRAM
+# none under the reference SRAM. Pins stand at least four M5 tracks apart: at two, 56 of
+# the 247 crowded into the 6 um at the east end of the edge, and win_offset[10]'s wire ran
+# 27.2 um with 22 vias from a buffer 7.6 um away, so its Liberty arc came out 21.6 ps short
+# of the lane's own timing at SS; at four, every arc lies within 6.7 ps at each corner.
 set pins [lmap bterm [$block getBTerms] { $bterm getName }]
 set pin_end [dbu_um [expr {[[$reference getBBox] xMin] - [um $macro_halo]}]]
 set_io_pin_constraint -region $pin_edge:0-$pin_end -pin_names $pins
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
-  -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+  -corner_avoidance 2 -min_distance 4 -min_distance_in_tracks
 
 # Outline and utilization, the scan swap still to come
 lassign [utilization $block] measured cells free

@@ -81,3 +81,41 @@ at which the ECO adds its delay buffers, which this top never reached. The
 split cannot be called met until a top of this RTL passes its ECO.
 
 .. _lane_output_hold_load: lane_output_hold_load.rst
+
+Cause and fix
+-------------
+
+The 94 violations that the first trim left were not made by the trim. A
+probe read the detailed route's database (``9_route.odb``) of this top,
+changed nothing, and ran one iteration of the detailed router on it at 7
+threads, once as read and once with the non-default rule taken off the 29
+nets that the clock tree builder gives one (the root nets of the strip's
+local trees and the taps' nets, ``CTS_NDR_0`` to ``CTS_NDR_13``, double
+spacing):
+
+====================  ==========================================================
+probe                 violations after one iteration
+====================  ==========================================================
+rules as read         94: metal spacing, 46 on M1, 47 on M2, 1 on M3
+rules taken off       1: the route's own M3 spacing at ``u_field2``
+====================  ==========================================================
+
+So the router checks wires that it reads back against their net's
+non-default rule at their pin access, which it did not do while it routed
+them, and cannot route below those 93 markers: the first trim's run stood at
+94 from its second iteration on. The same markers came at the lane's ECO of
+the build of commit 87615b2 (27 on M1 and 65 on M2 for three iterations)
+and went at its fourth.
+
+Commit 87e069d takes every net's non-default rule off when the clock trim
+reads the routed top: the wires stay as routed, and a net that the trim or
+the ECO routes again takes the default rule. Commit 64a87cf moves the retry
+after a pin without access into a new session: the stage writes the pin's
+net to ``reports/STAGE.access_nets`` and exits with code 3, and make runs it
+again from its source database with that net's wires removed before the
+first route (``flow/route_access.tcl``). A stub router that stops on
+DRT-1231 was seen to name the net and exit with code 3, the next run to
+take the net up, and a second run without the file to stop. The lane's ECO
+stage, whose rule now also depends on that file, had no pin without access
+in the lane's build, so its output stands; the file's date was set back in
+the build folder so that make did not run the lane again.

@@ -163,17 +163,17 @@ Candidate pipeline
 The pipeline has six registers from issue to decision. A candidate issued in
 phase ``p`` is decided at the end of phase ``p + 5``.
 
-=========  =====================================================  ==========
-stage      work                                                   register
-=========  =====================================================  ==========
-address    candidate select, saturation, clamp, eight bank        bank
-           addresses                                              addresses
-read       SRAM input register                                    SRAM
-align      SRAM access, row rotation, word swap, pixel shift      4 x W px
-difference absolute differences, first adder level                partial
-sum        adder tree                                             cost
-select     compare with the running best by cost then index       decision
-=========  =====================================================  ==========
+==========  =====================================================  ==========
+stage       work                                                   register
+==========  =====================================================  ==========
+address     candidate select, saturation, clamp, eight bank        bank
+            addresses                                              addresses
+read        SRAM input register                                    SRAM
+align       SRAM access, row rotation, word swap, pixel shift      4 x W px
+difference  absolute differences, first adder level                partial
+sum         adder tree                                             cost
+select      compare with the running best by cost then index       decision
+==========  =====================================================  ==========
 
 The bank address register feeds the SRAMs, which capture it again at the next
 edge. While the lane is stalled the address register holds, so the SRAMs read

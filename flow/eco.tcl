@@ -36,9 +36,9 @@ report_figures ${eco_stage}_before
 # Lane input budgets. The lane is closed against its own SDC, which has every strip input
 # arrive 400 ps (pme::lane_input) after the mean clock at the lane's registers; the top sees
 # only the lane's Liberty setup at the pin, hundreds of ps looser. On the build of commit
-# 64a87cf the first pass put a 114 ps hold cell on the register that feeds fill_data[45] of
-# all four lanes, ahead of the fork, and u_lane2's pin ended 12.6 ps past its budget at SS
-# (scripts/boundary_timing.tcl), 3.8 ps inside it before the pass. Each strip input of a lane
+# 64a87cf, u_lane2's fill_data[45] ended 12.6 ps past its budget at SS after the ECO
+# (scripts/boundary_timing.tcl), on a path with a 114 ps hold cell from global route ahead
+# of the fork to all four lanes, and nothing in the ECO held it. Each strip input of a lane
 # therefore gets a maximum delay that puts its required time at the budget point: the
 # capture clock's early arrival at the lane's pin at SS, plus the lane's own latency and the
 # budget, less a margin. The boundary check takes the point from the flat tree, and on that

@@ -47,16 +47,16 @@ The wire was traced on a routed lane made by ``make`` of commit 10e503f
 87615b2, with sta at FF on the views' SDC, the 23 fF load and the lane's SPEF
 for the corner, and with the routed database read in OpenROAD's Python.
 
-=====================================  ======================  ======================
-``win_offset[10]``, FF                 lane of 10e503f         lane of 87615b2
-=====================================  ======================  ======================
-output buffer to pin, placed           3.1 um                  3.1 um
-output buffer to pin, routed           7.3 um                  7.6 um
-routed wire                            17.3 um, 20 vias        27.2 um, 22 vias
-wire on M2 / M3 / M4 / M5              0.7 / 2.1 / 5.1 / 9.4   0.7 / 4.6 / 10.1 / 11.9
-wire delay into 23 fF                  16.05 ps                21.58 ps
-Liberty against the lane's timing      -8.49 ps (6.77 allowed) -12.74 ps (7.62 allowed)
-=====================================  ======================  ======================
+=====================================  =======================  ======================
+``win_offset[10]``, FF                 lane of 10e503f          lane of 87615b2
+=====================================  =======================  ======================
+output buffer to pin, placed           3.1 um                   3.1 um
+output buffer to pin, routed           7.3 um                   7.6 um
+routed wire                            17.3 um, 20 vias         27.2 um, 22 vias
+wire on M2 / M3 / M4 / M5              0.7 / 2.1 / 5.1 / 9.4    0.7 / 4.6 / 10.1 / 11.9
+wire delay into 23 fF                  16.05 ps                 21.58 ps
+Liberty against the lane's timing      -8.49 ps (6.77 allowed)  -12.74 ps (7.62 allowed)
+=====================================  =======================  ======================
 
 All 247 lane pins are on M5 along the south edge, two tracks apart at the
 least (the floorplan's ``place_pins -min_distance 2 -min_distance_in_tracks``).

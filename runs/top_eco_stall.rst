@@ -26,7 +26,7 @@ first clock trim   1727 s  tap spread 3.5 / 3.5 / 5.7 ps (SS / TT / FF), 190
                            VSS, 26 clock nets, one is the detailed route's)
 second clock trim  40 s    tap spread 4.8 / 3.8 / 7.0 ps; 2 cells changed,
                            nothing rerouted; the 94 violations stay
-first ECO pass     stopped see below
+first ECO pass     stop    stopped, see below
 =================  ======  ======================================================
 
 The first ECO pass sized 18 clock drivers for slew, added 496 hold buffers
@@ -119,3 +119,64 @@ take the net up, and a second run without the file to stop. The lane's ECO
 stage, whose rule now also depends on that file, had no pin without access
 in the lane's build, so its output stands; the file's date was set back in
 the build folder so that make did not run the lane again.
+
+The build carried on
+--------------------
+
+The same build folder went on from its detailed route (``9_route.odb`` of
+commit 15a0f72 above) with ``make`` of commit 64a87cf at 10 threads; the
+stages before the first trim did not run again. The lane is that of commit
+87615b2.
+
+=================  ======  ======================================================
+stage              time    result
+=================  ======  ======================================================
+first clock trim   671 s   29 nets drop their rule; 190 cells changed, 3 grown,
+                           8 nets rerouted; router 48, then 1 (the route's own
+                           M3 spacing at ``u_field2``); tap spread 3.5 / 3.4 /
+                           5.8 ps
+second clock trim  35 s    nothing changed or rerouted
+first ECO pass     680 s   20 clock drivers sized, 474 hold buffers, 26 delay
+                           buffers at the lanes' scan inputs, 1,031 nets
+                           rerouted; router 1,081, 58, 6, then 1
+second ECO pass    1221 s  first run stopped on a pin without access,
+                           ``u_field.u_neighbour.word[19]$_DFFE_PP_/SE``
+                           (``net440``, a scan-enable branch); the second run
+                           rerouted 331 nets (322 within 4 um of the first
+                           pass's violation, ``net440``) and ended at 0
+final              38 s    WNS +153.9 ps at SS, hold +6.1 ps at FF, 17,256
+                           cells, 2,737.4 um2
+=================  ======  ======================================================
+
+``signoff run`` of the top on commit 64a87cf with ``--record`` ended SIGNOFF
+OPEN with 26 checks passed, open on the IR drop (the ``tool:`` row, 4.698%
+and 4.702% again), the lane's verdict (``levels``) and the die-area goal.
+Our own checks on that build (``make flat-timing clock-targets
+physical-targets idle-power scan-sim four-state ir-sum``) all met:
+
+=============================  ==========================================
+check                          result
+=============================  ==========================================
+flat timing, func              setup +30.0 / +302.7 / +387.0 ps, hold
+                               +16.5 / +14.0 / +5.7 ps (SS / TT / FF)
+tap spread                     6.3 / 5.8 / 7.1 ps (at most 15)
+insertion                      511.9 / 385.9 / 314.8 ps (at most 595)
+skew                           75.0 / 57.5 / 48.6 ps (at most 100)
+hold buffers                   6.5% of cell area (under 10%)
+SLVT                           4.8% of cells
+idle power                     4.9% of the workload's cell power
+IR sum                         VDD 1.13%, VSS 2.05% (at most 2.5%)
+scan shift, four-state         pass
+=============================  ==========================================
+
+``make boundary-timing`` on it met every crossing flat and every budget but
+one: the top's setup side of ``u_lane2/fill_data[45]`` at SS, -12.6 ps. The
+path runs from the ``fill_data[45]`` register through a 114 ps hold cell
+(``hold4216``, HB4xp67, put there by the hold repair at global route, ahead
+of the fork to all four lanes) and the strip wire to the pin. The top's
+repairs see only the lane's Liberty setup at the pin (596.7 ps of slack
+there), not the budget, so nothing held the pin to it while the ECO sized
+clock drivers and rerouted nets; which of those moved it was not traced.
+Commit d733b9a gives each strip input of a lane a maximum delay at its
+budget point in the ECO; a probe of that rule on
+this build's final database read -13.1 ps on the same pin.

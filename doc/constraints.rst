@@ -429,3 +429,20 @@ the paths into the handoff registers alone, because ``win_offset`` also feeds
 the strip's ``lane_offset_q``. The budgets hold in a placement when every
 lane side and every top side is at least 0. A set with no path, a lane with
 no timed pin or a lane that is not placed stops the run.
+
+The top's own flow times a lane pin against the lane's Liberty setup, which
+leaves hundreds of ps at the strip inputs, so its repairs would not hold the
+top's side of the budget. ``flow/eco.tcl`` therefore gives each strip input
+of a lane (``rst``, ``ctl_*``, ``fill_*``, ``cur_offset*``, ``nbr_offset*``) a
+``set_max_delay`` that puts its required time at the budget point as the ECO
+can see it: the capture clock's early arrival at the lane's ``clk`` pin at SS,
+plus the lane's latency from its views (``reports/clock_latency.txt``) and
+the 400 ps budget, less 15 ps. The 15 ps cover what the ECO cannot see, which
+the boundary check takes from the flat tree: on the build of commit 64a87cf
+the lane's registers sat 220.6 ps behind its pin flat against 230.2 ps in the
+lane alone, the derate down to the lane's first clock load was 3.3 ps more
+than at its pin, and the lane's port wire added 1.6 ps. A probe of the rule
+on that build's final database read -13.1 ps on ``u_lane2/fill_data[45]``,
+where the boundary check read -12.6 ps. The constraint lives only in the ECO's
+session and tightens the clock's own requirement; it relaxes nothing, and
+sign-off never reads it.

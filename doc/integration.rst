@@ -198,20 +198,20 @@ and 4.70% on VSS, each at a lane's centre, because it takes each lane as one
 node that draws the lane's whole current. Our own check spreads the lane's
 current evenly along its M5 straps, with the same resistances, bumps and
 powers (run record "Top: static drop with the lane current spread"). The
-figures below are from the build of commit 942bc8c; the builds of commits
-face81b and de442cf gave the same top figures within 0.01%, and a lane of
-0.28% and 0.29%.
+figures below are from the build of commit c49cca4; the builds of commits
+face81b, de442cf and 942bc8c gave the same top figures within 0.05%, and a
+lane of 0.28% to 0.34%.
 
 =====================================  ======  ======  =======
 figure                                 VDD     VSS     limit
 =====================================  ======  ======  =======
-lane, own sign-off                     0.28%   0.34%   0.5%
+lane, own sign-off                     0.37%   0.30%   0.5%
 top, sign-off IR check                 4.70%   4.70%   2.0%
-top, lane current spread               0.75%   1.71%   2.0%
-lane and top together, spread          1.09%   2.05%   2.5%
+top, lane current spread               0.80%   1.71%   2.0%
+lane and top together, spread          1.16%   2.08%   2.5%
 =====================================  ======  ======  =======
 
-The sum adds the lane's worse rail, 0.34%, to each rail of the top.
+The sum adds the lane's worse rail, 0.37%, to each rail of the top.
 
 VSS is closest to its limit. The worst point is the foot of a lane's
 outermost strap in the lower right corner, 45 um from the nearest VSS bump.
@@ -345,18 +345,17 @@ in a copy of the lane's LEF and checked against the routed lane's GDS::
 Items not signed off
 --------------------
 
-These items stand open. The top's figures are from the build of commit
-942bc8c and our own checks on it, the lane's from the build of commit
-87615b2, and the rest from the lane's floorplan trials. The top of the
-current RTL and lane (commit 15a0f72) was routed and trimmed but stalled in
-its first ECO pass, so it has no GDS and no sign-off run yet (run record
-"Top of commit 15a0f72: the first ECO pass stalls"). The top's
-``signoff`` run is open on the static drop, the lane's open verdict and the
-die area; its hold, clock slew and data slew, which failed in the build of
-commit face81b, now pass. The lane's run is open only on its die area. The
-clock skew over every flop and SRAM, open until the build of commit
-65395e9 (108.1 ps at SS), now meets: 85.0 ps SS, 67.4 TT and 57.8 FF. The
-lane outline stays standing at 101.3 x 156.3 um.
+These items stand open. The figures are from the build of commit c49cca4
+and our own checks on it (lane and top), and from the lane's floorplan
+trials. The top's ``signoff`` run is open on the static drop, the lane's
+open verdict and the die area; its setup, hold, clock slew and data slew
+pass in both modes at every corner. The lane's run is open only on its die
+area. The lane's Liberty views now match the lane's own timing at every
+corner, and the lane budgets hold in all four placements (run records "Lane
+pins four tracks apart" and "Top ECO held to the lanes' input budgets"). The
+clock skew over every flop and SRAM, met at 79.6 ps at SS on the lane of
+commit 87615b2, is 100.8 ps at SS on this lane. The lane outline stays
+standing at 101.3 x 156.3 um.
 
 .. list-table::
    :header-rows: 1
@@ -367,28 +366,14 @@ lane outline stays standing at 101.3 x 156.3 um.
      - limit or plan
    * - top static drop (sign-off IR check, a limit of the tool)
      - 4.70% VDD, 4.70% VSS at the lanes' centres, with each lane at one node.
-       Spread along the lane's straps, 0.75% and 1.71%, and 1.09% and 2.05%
-       with the lane's 0.34%.
+       Spread along the lane's straps, 0.80% and 1.71%, and 1.16% and 2.08%
+       with the lane's 0.37%.
      - 2.0% top, 2.5% together
-   * - lane port budgets in the four placements (our own check)
-     - On the top of commit 15a0f72 before its ECO, with the lane of commit
-       87615b2, every path across a lane edge meets in the flat timing, the
-       top's setup side is +3.8 ps at SS (-9.1 ps on ``u_lane1/ctl_key[27]``
-       in the build of commit 942bc8c, before each lane had its own
-       ``ctl_key`` register) and the lane's hold side +8.1 ps at FF (-12.8 ps
-       before the lane was repaired at its 1 fF hold load). The top's hold
-       side misses by up to 34.2 ps at SS on six ``scan_in`` pins, which the
-       ECO pads and which that top never reached.
-     - 0 ps on each side
-   * - lane Liberty views against the lane's own timing
-     - the clock to output of ``win_offset[10]`` is faster in the views
-       than in the lane's own timing by 21.56 ps at SS (14.29 ps allowed),
-       15.35 ps at TT (9.96 allowed) and 12.74 ps at FF (7.62 allowed); the
-       other 937 arcs lie within at each corner. The output tables lump the
-       port's wire into the load and so leave out its delay, and this port's
-       wire runs 27.2 um with 22 vias where 56 lane pins crowd the east end of
-       the pin edge (run record "Lane views with their parasitics").
-     - 5 ps or 3%
+   * - clock skew over every flop and SRAM (our own check)
+     - 100.8 ps at SS, 77.1 at TT, 64.3 at FF. Each lane's tree spreads
+       45.5 ps over its registers and leads its window SRAM ``u_win5`` by
+       74.2 ps at SS; the tap spread is 9.2 ps.
+     - 100 ps
    * - lane start utilization
      - 31.2%. With the specified window block and reference SRAM the lane's
        cells reach about 45% at the smallest core that holds the macros, which

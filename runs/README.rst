@@ -81,6 +81,16 @@ top, 15a0f72 build        clock tree   98.0             0.0                10.1 
 top, 15a0f72 build        global       125.5            0.0                6.2    0         2686  16,752  `top_eco_stall`_
 top, 15a0f72 build        detailed     274.4            0.0                -25.4            2686  16,752  `top_eco_stall`_
 top, 15a0f72 build        first ECO    stopped                                                            `top_eco_stall`_
+top, 64a87cf build        final        153.9            0.0                6.1              2737  17,256  `top_eco_stall`_
+top, d733b9a ECO          final        154.4            0.0                6.1              2738  17,258  `top_lane_budget_eco`_
+lane, c49cca4 build       clock tree   34.6             0.0                9.9              2227  17,445  `lane_pin_spread`_
+lane, c49cca4 build       global       27.8             0.0                9.1    0         2263  17,719  `lane_pin_spread`_
+lane, c49cca4 build       detailed     77.4             0.0                -13.7            2263  17,719  `lane_pin_spread`_
+lane, c49cca4 build       final        26.8             0.0                4.7              2265  17,744  `lane_pin_spread`_
+top, c49cca4 build        clock tree   94.7             0.0                10.1             2505  15,117  `lane_pin_spread`_
+top, c49cca4 build        global       78.8             0.0                3.3    0         2751  17,263  `lane_pin_spread`_
+top, c49cca4 build        detailed     166.5            0.0                -45.5            2751  17,263  `lane_pin_spread`_
+top, c49cca4 build        final        70.8             0.0                4.7              2785  17,598  `lane_pin_spread`_
 ========================  ===========  ===============  =================  =====  ========  ====  ======  ========================
 
 From the routed rows on, slack is with propagated clocks; the extracted row
@@ -104,7 +114,8 @@ top    13,838  29.8%  63.9%   6.4%   3,929  104
 
 The first synthesis of the RTL gave 13,007 cells for the lane and 14,396 for
 the top, at ``PATCH_W`` 6; the table holds the current RTL, at ``PATCH_W`` 8, as
-synthesized in the builds of commit 87615b2 (lane) and 15a0f72 (top).
+synthesized in the builds of commit 87615b2 (lane) and 15a0f72 (top); the
+build of commit c49cca4 gave the same counts.
 Synthesis maps at SS with no adder map, Yosys's own ABC pass off and LVT, RVT
 and SLVT together; it stops if SLVT exceeds a quarter of the cells. The lane is
 at 73% of the 21,000 cells planned for it, so its floorplan is set by its
@@ -117,6 +128,8 @@ macros rather than by the 53% utilization (see `lane_reference_sram`_).
 .. _lane_channel_clocks: lane_channel_clocks.rst
 .. _lane_output_hold_load: lane_output_hold_load.rst
 .. _top_eco_stall: top_eco_stall.rst
+.. _top_lane_budget_eco: top_lane_budget_eco.rst
+.. _lane_pin_spread: lane_pin_spread.rst
 .. _top_scan_enable: top_scan_enable.rst
 .. _check_floorplan_failure: check_floorplan_failure.rst
 .. _patch_width: patch_width.rst

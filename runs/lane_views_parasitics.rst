@@ -32,8 +32,8 @@ The one arc left is the rising clock-to-output of ``win_offset[10]``, 390.4 ps
 in the Liberty against 403.0 ps from sta at SS (limit 12.1 ps), 9.3 ps short
 at TT and 7.4 ps at FF. The output tables lump the port's own wire into the
 load, which drops that wire's delay, and ``win_offset[10]`` has the longest
-port wire of the lane's outputs. It stays open in ``signoff/pending`` as
-``pme_lane_liberty``.
+port wire of the lane's outputs. It stood open in ``signoff/pending`` as
+``pme_lane_liberty`` until the lane's pins were spread (`lane_pin_spread`_).
 
 The latency moved the top's tree: the strip's registers are now padded below
 their taps to 227.8 ps instead of 182.6 ps, which the top's rebuild of commit
@@ -66,4 +66,7 @@ neighbours' wires, and the output buffer, which moved about 6 um up between
 detailed placement and the routed database (which stage moved it was not
 traced), stands several rows away. Spreading those pins, or keeping the
 output buffers' sites beside their pins through the repairs, would shorten
-the wire; neither was built. The arc stays open in ``signoff/pending``.
+the wire; neither was built then. The arc stayed open in ``signoff/pending``
+until commit c49cca4 spread the pins (`lane_pin_spread`_).
+
+.. _lane_pin_spread: lane_pin_spread.rst

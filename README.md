@@ -22,47 +22,55 @@ constraints in [doc/constraints.rst](doc/constraints.rst), the clock tree in
 
 ## Status
 
-**The design is not signed off at either level.** The figures below come
-from two builds, and the table names the build of each:
+**The design is not signed off at either level.** Every figure below comes
+from one build folder, called the build of commit c49cca4, unless its row
+names another. Its lane was made from synthesis in the empty folder by `make
+lane-views` at 4 threads on commit 64a87cf with the floorplan change that
+commit c49cca4 then made; the scripts that differ between the two differ in
+comments and in the ECO's lane-budget step, which acts only where a level
+holds lanes. Then, on commit c49cca4: the lane's GDS, `make` of the top from
+synthesis at 10 threads, `signoff` at both levels with `--record`, and our
+own checks. The lane's three Liberty views in `views/` and the rows of
+[runs/signoff.csv](runs/signoff.csv) were written from it.
 
-- **The lane**, from the build of commit 87615b2: `make` from synthesis in an
-  empty build folder at 4 threads. Its three Liberty views in `views/`
-  (commit 15a0f72) and its row of [runs/signoff.csv](runs/signoff.csv) were
-  written from it, and its `signoff` run was made on commit 15a0f72 with
-  `--record`. It ends SIGNOFF OPEN with 28 checks passed; its only open item
-  is the die-area goal (15,837 um2 against 13,000), since the lane stands at
+- **The lane** ends SIGNOFF OPEN with 28 checks passed; its only open item is
+  the die-area goal (15,837 um2 against 13,000), since the lane stands at
   31.2% start utilization: three floorplans toward the specification's 53%
   were tried and none routes
   ([runs/lane_lying_trial.rst](runs/lane_lying_trial.rst)).
-- **The top**, from the build of commit 942bc8c, on that build's lane. It
-  ended SIGNOFF OPEN with 26 checks passed, open on the static IR drop (a
-  `tool:` row), the lane's open verdict (`levels`) and the die-area goal
-  (87,165 um2 against 82,100); setup, hold, clock slew and data slew passed
-  in both modes at every corner. That build's folder was lost with the
-  machine it ran on; its figures are those recorded in
-  [runs/lane_channel_clocks.rst](runs/lane_channel_clocks.rst) and its row
-  of [runs/signoff.csv](runs/signoff.csv).
+- **The top** ends SIGNOFF OPEN with 26 checks passed, open on the
+  static IR drop (a `tool:` row), the lane's open verdict (`levels`) and the
+  die-area goal (87,165 um2 against 82,100); setup, hold, clock slew and data
+  slew pass in both modes at every corner.
+- Our own checks meet on flat timing across both levels, the lane budgets in
+  all four placements, tap spread, insertion, hold buffers, SLVT, idle power,
+  the IR sum, the lane's Liberty against the lane, scan shift through every
+  chain and the four-state run. Two of our figures miss: the lane's start
+  utilization (31.2% against 53%) and the clock skew at SS (100.8 ps against
+  100; 77.1 at TT and 64.3 at FF meet).
 
-**The top of the current RTL and lane has not been built to GDS.** The top
-of commit 15a0f72 (per-lane `ctl_key`, the new lane) was routed and its two
-clock trims ran, but its first ECO pass stalled: the detailed route stopped
-on a pin without access, and the retry stood at 759 router violations from
-its 4th iteration to its 55th, so it was stopped
-([runs/top_eco_stall.rst](runs/top_eco_stall.rst)). No `signoff` run and
-none of our own checks of the top exist for the current commit.
+The changes since the build of commit 942bc8c, whose figures the README had
+given for the top:
 
-The changes since the build of commit 942bc8c:
-
-- Each lane's `ctl_key` now comes from a register of its own (commit
-  99bd8b4), as `ctl_reverse` does since commit 64cbaa9, so that the top's
-  side of the lane budgets can hold (see the RTL freeze below).
-- The lane's outputs are timed for hold at the 1 fF that the top gives them,
-  and for setup at 23 fF as before (commit 87615b2). With 23 fF for both,
-  the lane alone had read its output hold 22 ps better than the top's flat
-  timing, which is why the lane's side of the budgets had missed by 12.8 ps
-  at FF ([runs/lane_output_hold_load.rst](runs/lane_output_hold_load.rst)).
-  The lane's own sign-off now gives +17.1 ps of output hold at FF at that
-  load.
+- Each lane's `ctl_key` comes from a register of its own (commit 99bd8b4), and
+  the lane's outputs are timed for hold at the 1 fF that the top gives them
+  (commit 87615b2, [runs/lane_output_hold_load.rst](runs/lane_output_hold_load.rst)).
+- The clock trim takes the tree builder's non-default rule off every net once
+  it has read the routed top (commit 87e069d): the detailed router had
+  flagged 94 spacing violations at those nets' pin access on wires it read
+  back, with nothing changed, and never routed below them. A routed stage
+  that stops on a pin without access now runs again in a new session with
+  that pin's net rerouted (commit 64a87cf, `flow/route_access.tcl`); the
+  router's retry in the same session had stood at 759 violations for 51
+  iterations ([runs/top_eco_stall.rst](runs/top_eco_stall.rst)).
+- The ECO holds every strip input of a lane to its budget (commit d733b9a):
+  on the top of commit 64a87cf, `u_lane2/fill_data[45]` had ended 12.6 ps
+  past the top's share at SS
+  ([runs/top_lane_budget_eco.rst](runs/top_lane_budget_eco.rst)).
+- The lane's pins stand at least four tracks apart (commit c49cca4): at two,
+  56 crowded the east end of the pin edge and the Liberty arc of
+  `win_offset[10]` came out 21.6 ps short of the lane's own timing at SS
+  ([runs/lane_pin_spread.rst](runs/lane_pin_spread.rst)).
 
 Release 1.0 is commit 4b5f4be, signed off at neither level; its figures and
 exit reports are in [runs/top_release_build.rst](runs/top_release_build.rst).
@@ -70,41 +78,40 @@ Every miss is in [signoff/pending](signoff/pending) with its figure and cause.
 
 ## Targets and results
 
-Each figure names its build. Lane figures are from the build of commit
-87615b2 (`signoff` on commit 15a0f72), top figures from the build of
-commit 942bc8c, on that build's lane; the function checks of the top ran on
-the current RTL. Slack is signoff's, after extraction, at every mode and
-corner.
+Each figure is from the build of commit c49cca4 (`signoff` with `--record` on
+that commit, our own checks on its build folder) unless the row says
+otherwise; the function checks ran on the current RTL. Slack is signoff's,
+after extraction, at every mode and corner.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, lane | 1176 ps, every mode and corner | setup +30.0 ps (func SS, `read_swap` to `target_patch[235]`), hold +23.7 ps SS, +16.4 TT, +9.7 FF; output hold at FF +17.1 ps at 1 fF; shift +2181.4 / +9.7 ps | signoff, lane (87615b2) |
-| core clock, top | 1176 ps, every mode and corner | setup +75.9 ps (func SS, `in_valid` to `u_stream_in.ready_q`); hold +18.2 ps SS, +12.3 TT, +10.0 FF in both modes | signoff, top (942bc8c) |
-| flat timing across both levels | no violation | setup +67.3 ps (func SS); hold +18.2 ps SS, +12.3 TT, +9.9 FF; across the lane edges hold is at least +15.4 ps at FF | `make flat-timing`, `make boundary-timing` (942bc8c) |
-| lane budgets in four placements | each side within its budget | on the top of commit 15a0f72 before its ECO, with the lane of 87615b2: every crossing path meets; top side setup +3.8 ps at SS (-9.1 on `ctl_key` in the build of 942bc8c), lane side hold +8.1 ps at FF (-12.8 before); top side hold -34.2 ps SS, -20.0 FF on six `scan_in` pins that the ECO pads and this top never reached (open) | `scripts/boundary_timing.tcl` ([record](runs/top_eco_stall.rst)) |
+| core clock, lane | 1176 ps, every mode and corner | setup +33.2 ps (func SS, `read_swap` to `target_patch[235]`), hold +25.5 ps SS, +14.9 TT, +10.1 FF; output hold at FF +23.0 ps at 1 fF; shift +2137.7 / +10.1 ps | signoff, lane |
+| core clock, top | 1176 ps, every mode and corner | setup +145.1 ps (func SS, `out_ready` to a clock gate's enable); hold +19.1 ps SS, +14.6 TT, +9.1 FF in both modes; shift setup +2251.6 ps | signoff, top |
+| flat timing across both levels | no violation | setup +33.2 ps (func SS), +244.4 TT, +333.6 FF; hold +19.1 ps SS, +14.6 TT, +9.1 FF, the same in `shift` | `make flat-timing` |
+| lane budgets in four placements | each side within its budget | held in every placement, both modes, every corner: top side setup +4.1 ps at SS, hold +8.9 SS, +8.1 TT, +6.6 FF; lane side setup +40.5 ps at SS, hold +12.9 ps at FF | `make boundary-timing` |
 | steady throughput | at least 485.5 Mpixel/s | 486.04 Mpixel/s | signoff bench, run `workload` |
 | whole-pass throughput | at least 484.0 Mpixel/s | 484.75 Mpixel/s | signoff bench, run `workload` |
-| lane cells | about 21,000 (ceiling 42,000) | 15,324 synthesized, 17,495 routed | signoff, lane (87615b2) |
-| top cells | about 13,500 (ceiling 27,000) | 13,591 synthesized, 17,046 routed (942bc8c); 13,838 synthesized from the current RTL | signoff, top; synthesis |
-| lane start utilization | 53% | 31.2% (missed) | `make physical-targets` (87615b2), lane floorplan trials |
+| lane cells | about 21,000 (ceiling 42,000) | 15,324 synthesized, 17,744 routed | signoff, lane |
+| top cells | about 13,500 (ceiling 27,000) | 13,838 synthesized, 17,598 routed | signoff, top |
+| lane start utilization | 53% | 31.2% (missed) | `make physical-targets`, lane floorplan trials |
 | die area | lane at most 13,000 um2, top at most 82,100 um2 | lane 15,837, top 87,165 (missed) | signoff goals |
 | lane outline | 1.4:1, about 95 x 133 um | 101.3 x 156.3 um, 1.54:1 | signoff, lane |
 | die | about 205 x 370 um | 209.1 x 416.9 um | signoff, top |
-| tap spread | at most 15 ps | 6.7 ps SS, 3.3 TT, 3.1 FF (942bc8c); 4.8 / 3.8 / 7.0 ps after the trims of the top of 15a0f72 | `make clock-targets`; clock trim report |
-| insertion delay | at most 595 ps | 507.5 ps SS, 382.5 TT, 312.0 FF | `make clock-targets` (942bc8c) |
-| clock skew, flops and SRAMs | at most 100 ps | 85.0 ps SS, 67.4 TT, 57.8 FF; the lane's registers span 30.4 ps at SS (61.4 in the build of commit 65395e9) | `make clock-targets` (942bc8c) |
-| clock slew at register pins | at most 60 ps at TT | top: worst 47.9 ps (942bc8c); lane 20.8 ps (87615b2) | signoff clocks |
-| data slew | at most 320 ps | top: worst 222.2 ps at SS (942bc8c); lane 271.7 ps (87615b2) | signoff electrical |
-| hold buffers | under 10% of cell area | lane 4.2% (1,291 cells, 94.1 of 2,240.7 um2; 87615b2), top 6.8% (1,789 cells, 182.5 of 2,693.6 um2; 942bc8c) | `make physical-targets` |
-| SLVT share | at most 25% of cells | lane 8.6% (87615b2), top 6.4% (942bc8c) | `make physical-targets` |
-| idle standard-cell power | at most 15% of full load | 4.0% (1.043 of 26.039 mW at TT) | `make idle-power` (942bc8c) |
-| static IR drop | 0.5% lane, 2.0% top, 2.5% together | lane 0.30% VDD, 0.34% VSS (87615b2); top 4.70% VDD, 4.70% VSS by signoff (open, `tool:`); top 0.75% VDD, 1.71% VSS with the lanes' current along their straps, 1.09% and 2.05% with the lane (942bc8c) | signoff ir, `make ir-sum` ([record](runs/top_ir_spread.rst)) |
-| lane Liberty against the lane | within 5 ps or 3% | `win_offset[10]` clock-to-output short by 21.56 ps at SS (14.29 allowed), 15.35 at TT (9.96) and 12.74 at FF (7.62), its port wire of 27.2 um (missed); the other 937 arcs within at each corner (87615b2) | `make liberty-check` ([record](runs/lane_views_parasitics.rst)) |
-| hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels, with a manifest | 67 files; both LEFs match their GDS; the lane Liberty matches the committed views, and its check against the lane misses on the arcs above (942bc8c; not run on the current commit, whose top has no GDS) | `make handoff` |
-| scan shift | every chain | 3 lane chains of 632 (87615b2), 3 top chains of 1,248 and 84 on `clk_reg` (942bc8c), all pass | `make scan-sim` |
+| tap spread | at most 15 ps | 9.2 ps SS, 2.7 TT, 5.8 FF | `make clock-targets` |
+| insertion delay | at most 595 ps | 538.3 ps SS, 408.1 TT, 334.5 FF | `make clock-targets` |
+| clock skew, flops and SRAMs | at most 100 ps | 100.8 ps SS (missed), 77.1 TT, 64.3 FF; the lanes' trees spread 45.5 ps over their registers and lead their window SRAMs by up to 74.2 ps at SS. On the lane of commit 87615b2 (top of commit d733b9a): 79.6 ps SS, 61.1 TT, 51.5 FF | `make clock-targets` |
+| clock slew at register pins | at most 60 ps at TT | top: worst 50.1 ps; lane 20.7 ps | signoff clocks |
+| data slew | at most 320 ps | top: worst 228.3 ps at SS; lane 269.3 ps | signoff electrical |
+| hold buffers | under 10% of cell area | lane 5.1% (1,593 cells, 116.1 of 2,265.3 um2), top 7.5% (2,045 cells, 208.6 of 2,784.5 um2) | `make physical-targets` |
+| SLVT share | at most 25% of cells | lane 8.5%, top 4.9% | `make physical-targets` |
+| idle standard-cell power | at most 15% of full load | 4.8% (1.283 of 26.645 mW at TT) | `make idle-power` |
+| static IR drop | 0.5% lane, 2.0% top, 2.5% together | lane 0.37% VDD, 0.30% VSS; top 4.70% VDD, 4.70% VSS by signoff (open, `tool:`); top 0.80% VDD, 1.71% VSS with the lanes' current along their straps, 1.16% and 2.08% with the lane | signoff ir, `make ir-sum` ([record](runs/top_ir_spread.rst)) |
+| lane Liberty against the lane | within 5 ps or 3% | all 938 arcs within at each corner; worst -6.71 ps at SS (`sts_busy`), -4.96 TT, -4.10 FF | `make liberty-check` ([record](runs/lane_pin_spread.rst)) |
+| hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels, with a manifest | 67 files; both LEFs match their GDS; the lane Liberty matches the committed views and the lane's own timing at every corner | `make handoff` |
+| scan shift | every chain | 3 lane chains of 632, 3 top chains of 1,280 and 84 on `clk_reg`, all pass | `make scan-sim` |
 | four-state | no X or Z on outputs after reset | pass on the current RTL | `make four-state` |
 | coverage | 90% of lines and branches | lane 100% / 100%, top 100% / 99.6%, on the current RTL | signoff coverage |
-| mutants | 26 of 30, 14 of 20 control | lane 29/30 and 18/20, top 27/30 and 19/20, on the current RTL | signoff mutants |
+| mutants | 26 of 30, 14 of 20 control | lane 29/30 and 18/20, top 28/30 and 19/20 (27/30 in the run on commit 99bd8b4), on the current RTL | signoff mutants |
 
 ## What is closed and what is open
 
@@ -113,36 +120,36 @@ Closed: the specification, interface, integration notes and review table
 RTL at full size; the top-level testbench with its runs and the limits case;
 coverage and mutants at both levels, in CI; constraints for `func` and
 `shift` at both levels, with views variants; scan chains stitched by
-placement and shifted through in our own simulation; the lane routed with no
-violations and signed off but for its die area, with GDS, LEF, Liberty at SS,
-TT and FF, netlist and SPEF, its views written from its extracted parasitics,
-and its outputs now repaired for hold at the load that the top gives them;
-the lane's clock slew, data slew, hold buffers, SLVT share and IR drop. In
-the build of commit 942bc8c, on that build's lane: the top routed with no
-violations and its hand-off views (`make handoff`); the top's scripted
-H-tree with two trim passes after routing, which bring the tap spread within
-15 ps at every corner; the top's timing in every mode and corner, flat and in
-signoff; the top's clock slew at TT and data slew; the clock skew over every
-flop and SRAM at every corner; hold buffers under 10%; insertion delay, SLVT
-share, idle power, our IR sum and the four-state run.
+placement and shifted through in our own simulation; both levels routed with
+no violations, with GDS, LEF, Liberty at SS, TT and FF, netlist and SPEF; the
+lane signed off but for its die area, its views written from its extracted
+parasitics and matching the lane's own timing at every corner; the lane's
+outputs repaired for hold at the load that the top gives them; the lane's
+clock slew, data slew, hold buffers, SLVT share and IR drop. At the top: the
+scripted H-tree with two trim passes after routing, which bring the tap
+spread within 15 ps at every corner; timing in every mode and corner, flat
+and in signoff; clock slew at TT and data slew; the clock skew over every
+flop and SRAM at TT and FF; hold buffers under 10%; insertion delay, SLVT
+share, idle power, our IR sum and the four-state run; the lane budgets in all
+four placements, both modes and every corner.
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
-- The top of the current RTL and lane: its first ECO pass stalled at 759
-  router violations after a pin without access, and its first clock trim
-  left 94 spacing violations at the clock cells it resized; it has no GDS,
-  no `signoff` run and none of our own checks
-  ([runs/top_eco_stall.rst](runs/top_eco_stall.rst)). The top's figures in
-  the table are those of the build of commit 942bc8c, whose RTL had one
-  `ctl_key` register and whose lane was repaired for hold at 23 fF.
-- The top's static IR drop by `signoff`, 4.70% and 4.70%, where the check
+- The top's static IR drop by `signoff`, 4.70% VDD, 4.70% VSS, where the check
   takes each lane's 45.8 mW at one node although the lane's abstract shows
-  all its straps; a `tool:` row. Our own check spreads the current along the
-  straps: 0.75% VDD and 1.71% VSS at the top, 2.05% with the lane against 2.5%
+  all its straps; a `tool:` row, tried again on this build. Our own check
+  spreads the current along the straps: 0.80% VDD and 1.71% VSS at the top,
+  2.08% with the lane against 2.5%
   ([runs/top_ir_spread.rst](runs/top_ir_spread.rst)). In a top run started
   before the lane's run had written its report, the same check took each lane
   at 0 W and passed at 0.59%; the figures here are from a run after the
   lane's.
+- The clock skew over every flop and SRAM at SS: 100.8 ps against 100. The
+  lane's own tree in this build spreads 45.5 ps over its registers and leads
+  its window SRAM `u_win5` by 74.2 ps, against 35.5 and 42.9 ps in the lane
+  of commit 87615b2, on which the top met at 79.6 ps; the two lanes differ
+  only in their pins' spacing, which moved the placement from which the tree
+  builder made the lane's tree. The lane was not built again to mend it.
 - The lane's 53% start, its 1.4:1 lying outline and both die-area goals. The
   standing block reaches about 45% and does not route
   ([runs/lane_floorplan_trial.rst](runs/lane_floorplan_trial.rst)), and two
@@ -150,33 +157,25 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   459 to 827 nets cross between each window channel and the rest under a
   macro row that blocks both horizontal layers
   ([runs/lane_lying_trial.rst](runs/lane_lying_trial.rst)).
-- The lane's Liberty on the clock-to-output of `win_offset[10]` at every
-  corner (21.56 ps short of the lane's own timing at SS against 14.29
-  allowed). The cause is the port's own wire, 27.2 um with 22 vias from an
-  output buffer 7.6 um off its pin, where 56 of the lane's 247 pins crowd the
-  east end of the pin edge; the timing model lumps that wire into the load
-  ([runs/lane_views_parasitics.rst](runs/lane_views_parasitics.rst)). The
-  fix, spreading those pins or keeping the output buffers beside them, is in
-  the lane's floorplan and was not built.
-- The lane budgets in the four placements. On the top of commit 15a0f72
-  before its ECO, every crossing path meets flat, the top's setup side is
-  +3.8 ps at SS and the lane's hold side +8.1 ps at FF; only the top's hold
-  side misses, on six `scan_in` pins that the ECO pads (-34.2 ps at SS), and
-  that top never passed its ECO.
 - Mutant survivors that no pin shows: three in the lane and four at the top
   (one of them equivalent), each with its reason in
   [tb/README.rst](tb/README.rst).
 
-Weaknesses found, not misses: the lane's setup slack fell from +71.0 to
-+30.0 ps at SS with the extra hold buffers of the new output load, on the
-same `read_swap` fan-out, which was not traced; hold at FF ends at 9.7 ps in
-the lane's signoff, under the flow's 10 ps margin, since the reroute after
-each hold repair costs a few ps; in the build of commit 942bc8c the top's
-setup slack was +75.9 ps at SS, on the path from the `in_valid` port, and
-that build's lane stages up to detailed placement came from another build
-folder. The lane of commit 87615b2 was made by one `make` from synthesis in
-an empty folder, and a lane made the same way by commit 10e503f gave the
-views of the build of commit 942bc8c byte for byte.
+Weaknesses found, not misses: the lane's setup slack is +33.2 ps at SS, on
+the `read_swap` fan-out; hold at FF ends at +10.1 ps in the lane and +9.1 ps
+at the top, at the flow's 10 ps margin; the top's first ECO pass stopped its
+hold repair after 4 buffers (RSZ-0064; it last read -10.5 ps at a scan
+input), and the second pass's own delay cells mended what was left.
+The top's hold repair at global route puts delay cells ahead of a fork where
+one strip register feeds all four lanes (a 114 ps cell on `fill_data[45]`);
+the budget hold in the ECO mends the setup side after the fact, but the
+global route's repair does not see the budget. The ECO's budget point is the
+lane's latency alone less a 15 ps margin, where the boundary check takes the
+flat tree's; on the build of commit 64a87cf the two lay 12.9 ps apart. The
+second ECO pass has stopped twice on the same pin without access
+(`u_field.u_neighbour.word[19]$_DFFE_PP_/SE`, a scan-enable branch) on the
+lane of commit 87615b2 and been run again; the build of commit c49cca4 did
+not meet it.
 
 ## RTL freeze
 
@@ -257,7 +256,10 @@ passes 13 and 11, beside sign-off runs. In the build of commit 87615b2,
 with a second build beside it for its first hour and a half, the lane's
 detailed route took 53 minutes and its hold ECO 17; the top of commit
 15a0f72 took 17 minutes in global route, 24 in detailed route and 29 in its
-first trim, before its first ECO pass stalled. `make handoff` then collects both levels' views with a manifest,
+first trim, before its first ECO pass stalled. In the build of commit c49cca4, beside
+other builds for most of its run, the lane's detailed route took 33 minutes
+and its hold ECO 18, and the top's global route 17, detailed route 24, first trim
+16 and its ECO passes 27 and 18. `make handoff` then collects both levels' views with a manifest,
 and `make liberty-check` and `make boundary-timing` give the lane's Liberty
 against the lane and the lane budgets in the four placements.
 

@@ -24,6 +24,9 @@ pins within 6 um of the east end  63                  32
 ``win_offset[10]``                x = 60.78 um        x = 22.00 um
 ================================  ==================  ==================
 
+The east-end count takes the pins within 6 um of the last one; the earlier
+record counted 56 in x = 58 to 64 um on the same lane.
+
 Build
 -----
 

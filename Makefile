@@ -92,7 +92,7 @@ $(LANE)/7_groute.odb: $(LANE)/6_dplace.odb flow/route_trial.tcl
 $(LANE)/7_cts.odb: $(LANE)/6_dplace.odb flow/cts_lane.tcl flow/clock_balance.tcl
 	$(call openroad,pme_lane,cts_lane)
 
-$(LANE)/8_groute.odb: $(LANE)/7_cts.odb flow/global_route.tcl
+$(LANE)/8_groute.odb: $(LANE)/7_cts.odb flow/global_route.tcl flow/sram_clock_tune.tcl
 	$(call openroad,pme_lane,global_route)
 
 $(LANE)/9_route.odb: $(LANE)/8_groute.odb flow/detail_route.tcl
@@ -107,7 +107,7 @@ $(LANE)/9_route.spef: $(LANE)/9_route.odb flow/extract.tcl
 $(LANE)/10_hold.odb: export ECO_SOURCE = 9_route
 $(LANE)/10_hold.odb: export ECO_STAGE = 10_hold
 $(LANE)/10_hold.odb: export ECO_CLOCK_SIZING = 0
-$(LANE)/10_hold.odb: $(LANE)/9_route.odb $(LANE)/9_route.spef flow/eco.tcl flow/route_access.tcl
+$(LANE)/10_hold.odb: $(LANE)/9_route.odb $(LANE)/9_route.spef flow/eco.tcl flow/route_access.tcl flow/sram_clock_tune.tcl
 	$(call openroad_retry,pme_lane,eco)
 
 $(LANE)/11_fix.odb: export FIX_SOURCE = 10_hold

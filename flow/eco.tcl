@@ -107,6 +107,24 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route {*}$::route_flags -start_incremental
 
+# SRAM clocks, on a level that clocks its SRAMs ahead of their registers, in the pass that
+# leaves the rest of the clock alone, before its hold repair: global route sizes each SRAM's
+# clock buffer on its own parasitics, with early and late taken over both corners, and
+# detailed routing moves the result: on the lane of the build that brought in this step, the
+# leads at SS went from 33.3 to 46.8 ps at the end of global route to 23.1 to 59.7 ps once
+# extracted (runs/lane_sram_clock_tune.rst). Here each buffer takes
+# the size and flavour that bring its lead at SS nearest the target on the extracted
+# parasitics; the nets of a buffer that changed are routed again below.
+if {!$clock_sizing && [info exists sram_route_lead]} {
+  source [file join [file dirname [info script]] sram_clock_tune.tcl]
+  set lines [tune_sram_clocks $sram_route_lead 1 SS {}]
+  lappend lines "" "after the choice, on the extracted wires:" {*}[report_sram_leads $sram_route_lead SS]
+  set file [open $build_dir/reports/$eco_stage.sram_clocks.txt w]
+  puts $file [join $lines "\n"]
+  close $file
+  puts [join $lines "\n"]
+}
+
 # Clock pins over 60 ps of slew: signoff's limit holds at TT, and the slow corner loaded
 # here has the larger slew, so it is held there. The driver of each net with such a pin
 # goes up a size, in two rounds at most.

@@ -20,6 +20,27 @@ if {![regexp -line {^Total\s.*\s(\d+)\s*$} $log line overflow]} {
 estimate_parasitics -global_routing
 report_figures 8_groute_before_repair
 
+# A level with SRAMs clocked ahead of their registers sizes their clock buffers here, on the
+# parasitics of global route, before the repairs measure hold against them. A buffer that
+# grew is legalized and its nets routed again.
+if {[info exists sram_route_lead]} {
+  source [file join [file dirname [info script]] sram_clock_tune.tcl]
+  global_route {*}$::route_flags -start_incremental
+  set lines [tune_sram_clocks $sram_route_lead]
+  detailed_placement
+  global_route {*}$::route_flags -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/8_groute.sram_clocks.rpt
+  # After a cell swap on global-route parasitics the repairs stop (EST-0104, inconsistent
+  # parasitics state) unless the parasitics are estimated once from placement first
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+  lappend lines "" "after legalization and incremental route:"
+  lappend lines {*}[report_sram_leads $sram_route_lead]
+  set file [open $build_dir/reports/8_groute.sram_clocks.txt w]
+  puts $file [join $lines "\n"]
+  close $file
+  puts [join $lines "\n"]
+}
+
 # Repairs move cells, so each is followed by legalization and a reroute of what moved
 set cap_margin [expr {[info exists route_cap_margin] ? $route_cap_margin : 0}]
 repair_design -slew_margin $route_slew_margin -cap_margin $cap_margin
@@ -43,6 +64,16 @@ check_placement -verbose
 check_antennas -report_file $build_dir/reports/8_groute.antennas.rpt
 
 estimate_parasitics -global_routing
+if {[info exists sram_route_lead]} {
+  set lines [list "" "after the repairs, flavours only:" {*}[tune_sram_clocks $sram_route_lead 0]]
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+  lappend lines "" "at the end of the stage:" {*}[report_sram_leads $sram_route_lead]
+  set file [open $build_dir/reports/8_groute.sram_clocks.txt a]
+  puts $file [join $lines "\n"]
+  close $file
+  puts [join $lines "\n"]
+}
 report_clock_tree 8_groute
 report_figures 8_groute
 set file [open $build_dir/reports/8_groute.figures a]

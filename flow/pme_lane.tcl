@@ -33,7 +33,11 @@ set place_density 0.62
 # Clock tree
 set clock_root_cell BUFx12_ASAP7_75t_$first_vt
 set clock_buffer_cells [list BUFx4_ASAP7_75t_$first_vt BUFx8_ASAP7_75t_$first_vt BUFx12_ASAP7_75t_$first_vt]
+# SRAM clocks lead the registers' mean by the first at the clock stage. Global route and the
+# hold ECO then size each SRAM's clock buffer so that it leads the registers that drive it by
+# the second, 15 ps inside the 50 ps of the skew budget for what routing moves
 set sram_clock_lead 50.0
+set sram_route_lead 35.0
 set hold_margin 10.0
 set sram_clock_cell BUFx4_ASAP7_75t_$first_vt
 

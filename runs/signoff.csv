@@ -6,18 +6,18 @@ pme_lane,bench_pass_mpixel_per_s,486.04
 pme_lane,bench_pass_total_mpixel_per_s,484.75
 pme_lane,bench_tile_end_ns,58987.6
 pme_lane,bench_tile_start_ns,594.8
-pme_lane,cell_area_um2,2265.25
+pme_lane,cell_area_um2,2267.47
 pme_lane,core_area_um2,15285
 pme_lane,die_area_um2,15836.9
 pme_lane,excepted_endpoints,0
 pme_lane,exceptions,1
-pme_lane,hold_slack_ns,0.010089
+pme_lane,hold_slack_ns,0.009545
 pme_lane,period_ns,1.176
-pme_lane,power_mw,45.8619
-pme_lane,setup_slack_ns,0.033235
+pme_lane,power_mw,45.8656
+pme_lane,setup_slack_ns,0.033402
 pme_lane,synth_cells,15324
 pme_lane,timed_endpoints,9362
-pme_lane,wire_length_um,144283
+pme_lane,wire_length_um,144236
 pme_top,bench_cycles,49654
 pme_top,bench_idle_end_ns,23138.4
 pme_top,bench_idle_start_ns,2638.8

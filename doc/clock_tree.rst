@@ -176,9 +176,8 @@ groups are left alone: hung lower, they slowed the nets that took them, and
 the spread grew from 60.2 to 83.7 ps.
 
 Each SRAM then gets a buffer beside its clock pin, hung on the tree net that
-puts it 35 ps ahead of the mean of the registers that drive its data,
-address and enable pins (the lead), and the buffer takes the size (``BUFx2``
-to ``BUFx8``) and flavour that come nearest. The tree nets lie
+puts it 50 ps ahead of the registers' mean, and the buffer takes the size
+(``BUFx2`` to ``BUFx8``) and flavour that come nearest. The tree nets lie
 20 ps apart or more near the macros, so the choice of net alone left the
 SRAMs from 15 ps early to 27 ps late. A tree net takes one SRAM buffer at
 most, and the balance then runs again with the SRAMs left out of the
@@ -192,7 +191,8 @@ c49cca4 every SRAM stood at the 50 ps then planned at this stage, but led its
 registers by 33.8 to 76.3 ps at global route and by 32.0 to 75.5 ps once
 extracted (at SS, the lane alone). So the SRAM buffers are sized twice more
 (``flow/sram_clock_tune.tcl``), each time to the size and flavour whose lead
-comes nearest 35 ps:
+over the registers that drive the SRAM's data, address and enable pins comes
+nearest 35 ps:
 
 #. Global route, before its repairs, tries every size from ``BUFx2`` to
    ``BUFx12`` in each flavour on its own parasitics, and after its repairs
@@ -205,12 +205,14 @@ comes nearest 35 ps:
    flat clock check reads it; the nets of a buffer that changed are routed
    again with the ECO's.
 
-On the lane of commit f28bbb9 with the first step alone, the leads at SS read
-33.6 to 46.8 ps at global route and 23.1 to 59.8 ps once extracted: detailed
-routing still moves them by up to 15 ps, which the second step takes up. The
-15 ps between 35 ps and the skew budget's 50 ps leave room for the ECO's
-reroute. The stages write ``reports/8_groute.sram_clocks.txt`` and
-``reports/10_hold.sram_clocks.txt``.
+In a trial with the first step alone (the sizing before the repairs), the
+leads at SS read 33.3 to 55.8 ps at the end of global route and 23.1 to 59.8
+ps once extracted: detailed routing still moves them by up to 15 ps, which
+the second step takes up. With both steps the lane of commit 470a477 ends at
+31.2 to 45.5 ps, and the skew over both levels at 88.5 ps at SS (run record
+"Lane SRAM clocks sized on routed parasitics"). The 15 ps between 35 ps and
+the skew budget's 50 ps leave room for the ECO's reroute. The stages write
+``reports/8_groute.sram_clocks.txt`` and ``reports/10_hold.sram_clocks.txt``.
 
 The lane is routed, extracted and
 given a hold ECO (``10_hold``, the second ECO pass described below). A last

@@ -198,20 +198,20 @@ and 4.70% on VSS, each at a lane's centre, because it takes each lane as one
 node that draws the lane's whole current. Our own check spreads the lane's
 current evenly along its M5 straps, with the same resistances, bumps and
 powers (run record "Top: static drop with the lane current spread"). The
-figures below are from the build of commit c49cca4; the builds of commits
-face81b, de442cf and 942bc8c gave the same top figures within 0.05%, and a
-lane of 0.28% to 0.34%.
+figures below are from the build of commit 470a477; the builds of commits
+face81b, de442cf, 942bc8c and c49cca4 gave the same top figures within 0.05%,
+and a lane of 0.28% to 0.37%.
 
 =====================================  ======  ======  =======
 figure                                 VDD     VSS     limit
 =====================================  ======  ======  =======
-lane, own sign-off                     0.37%   0.30%   0.5%
+lane, own sign-off                     0.36%   0.28%   0.5%
 top, sign-off IR check                 4.70%   4.70%   2.0%
-top, lane current spread               0.80%   1.71%   2.0%
-lane and top together, spread          1.16%   2.08%   2.5%
+top, lane current spread               0.76%   1.71%   2.0%
+lane and top together, spread          1.11%   2.07%   2.5%
 =====================================  ======  ======  =======
 
-The sum adds the lane's worse rail, 0.37%, to each rail of the top.
+The sum adds the lane's worse rail, 0.36%, to each rail of the top.
 
 VSS is closest to its limit. The worst point is the foot of a lane's
 outermost strap in the lower right corner, 45 um from the nearest VSS bump.
@@ -345,17 +345,21 @@ in a copy of the lane's LEF and checked against the routed lane's GDS::
 Items not signed off
 --------------------
 
-These items stand open. The figures are from the build of commit c49cca4
+These items stand open. The figures are from the build of commit 470a477
 and our own checks on it (lane and top), and from the lane's floorplan
 trials. The top's ``signoff`` run is open on the static drop, the lane's
 open verdict and the die area; its setup, hold, clock slew and data slew
 pass in both modes at every corner. The lane's run is open only on its die
 area. The lane's Liberty views now match the lane's own timing at every
-corner, and the lane budgets hold in all four placements (run records "Lane
-pins four tracks apart" and "Top ECO held to the lanes' input budgets"). The
-clock skew over every flop and SRAM, met at 79.6 ps at SS on the lane of
-commit 87615b2, is 100.8 ps at SS on this lane. The lane outline stays
-standing at 101.3 x 156.3 um.
+corner (run record "Lane pins four tracks apart"), and the lane budgets
+hold in all four placements but for the top's share of hold on
+``u_lane1/cur_offset[9]`` at FF, 1.0 ps short with +35.3 ps of flat hold
+slack: the ECO holds the top to the budgets on the setup side only (run
+record "Top ECO held to the lanes' input budgets"). The
+clock skew over every flop and SRAM meets at every corner, 88.5 ps at SS,
+since the lane sizes its SRAM clock buffers on routed parasitics (run record
+"Lane SRAM clocks sized on routed parasitics"; 100.8 ps on the build of
+commit c49cca4). The lane outline stays standing at 101.3 x 156.3 um.
 
 .. list-table::
    :header-rows: 1
@@ -366,14 +370,9 @@ standing at 101.3 x 156.3 um.
      - limit or plan
    * - top static drop (sign-off IR check, a limit of the tool)
      - 4.70% VDD, 4.70% VSS at the lanes' centres, with each lane at one node.
-       Spread along the lane's straps, 0.80% and 1.71%, and 1.16% and 2.08%
-       with the lane's 0.37%.
+       Spread along the lane's straps, 0.76% and 1.71%, and 1.11% and 2.07%
+       with the lane's 0.36%.
      - 2.0% top, 2.5% together
-   * - clock skew over every flop and SRAM (our own check)
-     - 100.8 ps at SS, 77.1 at TT, 64.3 at FF. Each lane's tree spreads
-       45.5 ps over its registers and leads its window SRAM ``u_win5`` by
-       74.2 ps at SS; the tap spread is 9.2 ps.
-     - 100 ps
    * - lane start utilization
      - 31.2%. With the specified window block and reference SRAM the lane's
        cells reach about 45% at the smallest core that holds the macros, which

@@ -91,6 +91,13 @@ top, c49cca4 build        clock tree   94.7             0.0                10.1 
 top, c49cca4 build        global       78.8             0.0                3.3    0         2751  17,263  `lane_pin_spread`_
 top, c49cca4 build        detailed     166.5            0.0                -45.5            2751  17,263  `lane_pin_spread`_
 top, c49cca4 build        final        70.8             0.0                4.7              2785  17,598  `lane_pin_spread`_
+lane, 470a477 build       global       27.8             0.0                8.4    0         2264  17,728  `lane_sram_clock_tune`_
+lane, 470a477 build       detailed     128.1            0.0                -13.7            2264  17,728  `lane_sram_clock_tune`_
+lane, 470a477 build       final        24.8             0.0                3.4              2268  17,771  `lane_sram_clock_tune`_
+top, 470a477 build        clock tree   111.7            0.0                10.1             2504  15,125  `lane_sram_clock_tune`_
+top, 470a477 build        global       89.0             0.0                6.4    0         2749  17,274  `lane_sram_clock_tune`_
+top, 470a477 build        detailed     161.3            0.0                -29.8            2749  17,274  `lane_sram_clock_tune`_
+top, 470a477 build        final        114.5            0.0                10.0             2767  17,453  `lane_sram_clock_tune`_
 ========================  ===========  ===============  =================  =====  ========  ====  ======  ========================
 
 From the routed rows on, slack is with propagated clocks; the extracted row
@@ -130,6 +137,7 @@ macros rather than by the 53% utilization (see `lane_reference_sram`_).
 .. _top_eco_stall: top_eco_stall.rst
 .. _top_lane_budget_eco: top_lane_budget_eco.rst
 .. _lane_pin_spread: lane_pin_spread.rst
+.. _lane_sram_clock_tune: lane_sram_clock_tune.rst
 .. _top_scan_enable: top_scan_enable.rst
 .. _check_floorplan_failure: check_floorplan_failure.rst
 .. _patch_width: patch_width.rst

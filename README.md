@@ -23,14 +23,16 @@ constraints in [doc/constraints.rst](doc/constraints.rst), the clock tree in
 ## Status
 
 **The design is not signed off at either level.** Every figure below comes
-from one build folder, called the build of commit c49cca4, unless its row
-names another. Its lane was made from synthesis in the empty folder by `make
-lane-views` at 4 threads on commit 64a87cf with the floorplan change that
-commit c49cca4 then made; the scripts that differ between the two differ in
-comments and in the ECO's lane-budget step, which acts only where a level
-holds lanes. Then, on commit c49cca4: the lane's GDS, `make` of the top from
-synthesis at 10 threads, `signoff` at both levels with `--record`, and our
-own checks. The lane's three Liberty views in `views/` and the rows of
+from one build folder, called the build of commit 470a477, unless its row
+names another. Its lane took the clock stage of the build of commit c49cca4,
+whose scripts up to that stage are unchanged, and ran global route, detailed
+route, the hold ECO, the last routing stage, the GDS and the views at 4
+threads on commit 470a477 (global route on a version of its new sizing script
+that differs only in arguments that keep their defaults there, see
+[runs/lane_sram_clock_tune.rst](runs/lane_sram_clock_tune.rst)). Then, on
+commit 470a477 with those views in `views/`: `make` of the top from synthesis
+at 10 threads, `signoff` at both levels with `--record`, and our own checks.
+The lane's three Liberty views in `views/` and the rows of
 [runs/signoff.csv](runs/signoff.csv) were written from it.
 
 - **The lane** ends SIGNOFF OPEN with 28 checks passed; its only open item is
@@ -42,35 +44,27 @@ own checks. The lane's three Liberty views in `views/` and the rows of
   static IR drop (a `tool:` row), the lane's open verdict (`levels`) and the
   die-area goal (87,165 um2 against 82,100); setup, hold, clock slew and data
   slew pass in both modes at every corner.
-- Our own checks meet on flat timing across both levels, the lane budgets in
-  all four placements, tap spread, insertion, hold buffers, SLVT, idle power,
-  the IR sum, the lane's Liberty against the lane, scan shift through every
-  chain and the four-state run. Two of our figures miss: the lane's start
-  utilization (31.2% against 53%) and the clock skew at SS (100.8 ps against
-  100; 77.1 at TT and 64.3 at FF meet).
+- Our own checks meet on flat timing across both levels, tap spread, insertion, the clock skew over every flop
+  and SRAM at every corner (88.5 ps at SS, 68.5 at TT, 58.3 at FF), hold
+  buffers, SLVT, idle power, the IR sum, the lane's Liberty against the lane,
+  scan shift through every chain and the four-state run. Two of our figures
+  miss: the lane's start utilization (31.2% against 53%), and the lane
+  budgets, where the top's share of hold on one lane input falls 1.0 ps short
+  at FF (`u_lane1/cur_offset[9]`), since the ECO holds the top to the budgets
+  on the setup side only.
 
-The changes since the build of commit 942bc8c, whose figures the README had
-given for the top:
+The change since the build of commit c49cca4, whose figures the README had
+given:
 
-- Each lane's `ctl_key` comes from a register of its own (commit 99bd8b4), and
-  the lane's outputs are timed for hold at the 1 fF that the top gives them
-  (commit 87615b2, [runs/lane_output_hold_load.rst](runs/lane_output_hold_load.rst)).
-- The clock trim takes the tree builder's non-default rule off every net once
-  it has read the routed top (commit 87e069d): the detailed router had
-  flagged 94 spacing violations at those nets' pin access on wires it read
-  back, with nothing changed, and never routed below them. A routed stage
-  that stops on a pin without access now runs again in a new session with
-  that pin's net rerouted (commit 64a87cf, `flow/route_access.tcl`); the
-  router's retry in the same session had stood at 759 violations for 51
-  iterations ([runs/top_eco_stall.rst](runs/top_eco_stall.rst)).
-- The ECO holds every strip input of a lane to its budget (commit d733b9a):
-  on the top of commit 64a87cf, `u_lane2/fill_data[45]` had ended 12.6 ps
-  past the top's share at SS
-  ([runs/top_lane_budget_eco.rst](runs/top_lane_budget_eco.rst)).
-- The lane's pins stand at least four tracks apart (commit c49cca4): at two,
-  56 crowded the east end of the pin edge and the Liberty arc of
-  `win_offset[10]` came out 21.6 ps short of the lane's own timing at SS
-  ([runs/lane_pin_spread.rst](runs/lane_pin_spread.rst)).
+- The lane sizes its SRAMs' clock buffers on routed parasitics (commit
+  470a477, `flow/sram_clock_tune.tcl`): global route sizes each before its
+  repairs and picks its flavour after them, and the hold ECO sizes it again
+  on the extracted wires, each time to a lead of 35 ps over the registers
+  that drive the SRAM. The clock stage had set every lead to 50 ps on
+  placement parasitics, and once routed they lay between 32.0 and 75.5 ps;
+  now they end between 31.2 and 45.5 ps, each lane's sinks spread over 64.5
+  ps instead of 95.8, and the skew at SS, 100.8 ps before, is 88.5 ps
+  ([runs/lane_sram_clock_tune.rst](runs/lane_sram_clock_tune.rst)).
 
 Release 1.0 is commit 4b5f4be, signed off at neither level; its figures and
 exit reports are in [runs/top_release_build.rst](runs/top_release_build.rst).
@@ -78,35 +72,35 @@ Every miss is in [signoff/pending](signoff/pending) with its figure and cause.
 
 ## Targets and results
 
-Each figure is from the build of commit c49cca4 (`signoff` with `--record` on
+Each figure is from the build of commit 470a477 (`signoff` with `--record` on
 that commit, our own checks on its build folder) unless the row says
 otherwise; the function checks ran on the current RTL. Slack is signoff's,
 after extraction, at every mode and corner.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, lane | 1176 ps, every mode and corner | setup +33.2 ps (func SS, `read_swap` to `target_patch[235]`), hold +25.5 ps SS, +14.9 TT, +10.1 FF; output hold at FF +23.0 ps at 1 fF; shift +2137.7 / +10.1 ps | signoff, lane |
-| core clock, top | 1176 ps, every mode and corner | setup +145.1 ps (func SS, `out_ready` to a clock gate's enable); hold +19.1 ps SS, +14.6 TT, +9.1 FF in both modes; shift setup +2251.6 ps | signoff, top |
-| flat timing across both levels | no violation | setup +33.2 ps (func SS), +244.4 TT, +333.6 FF; hold +19.1 ps SS, +14.6 TT, +9.1 FF, the same in `shift` | `make flat-timing` |
-| lane budgets in four placements | each side within its budget | held in every placement, both modes, every corner: top side setup +4.1 ps at SS, hold +8.9 SS, +8.1 TT, +6.6 FF; lane side setup +40.5 ps at SS, hold +12.9 ps at FF | `make boundary-timing` |
+| core clock, lane | 1176 ps, every mode and corner | setup +33.4 ps (func SS, `fill_data_q[35]` to `scan_out[2]`; +36.6 ps register to register, `read_swap` to `target_patch[187]`), hold +25.6 ps SS, +16.5 TT, +9.5 FF; output hold at FF +22.8 ps at 1 fF; shift +2137.4 / +9.5 ps | signoff, lane |
+| core clock, top | 1176 ps, every mode and corner | setup +114.9 ps (func SS, `out_ready` to a clock gate's enable); hold +22.5 ps SS, +16.5 TT, +10.0 FF in both modes; shift setup +2256.1 ps | signoff, top |
+| flat timing across both levels | no violation | setup +36.6 ps (func SS), +270.7 TT, +346.2 FF; hold +22.5 ps SS, +16.5 TT, +9.5 FF, the same in `shift` | `make flat-timing` |
+| lane budgets in four placements | each side within its budget | missed at FF, in both modes, by 1.0 ps on the top side's hold share of `u_lane1/cur_offset[9]` (flat hold there +35.3 ps, no violation); held everywhere else: top side setup +5.6 ps at SS, hold +7.9 SS, +2.7 TT; lane side setup +33.0 ps at SS, hold +12.6 ps at FF | `make boundary-timing` |
 | steady throughput | at least 485.5 Mpixel/s | 486.04 Mpixel/s | signoff bench, run `workload` |
 | whole-pass throughput | at least 484.0 Mpixel/s | 484.75 Mpixel/s | signoff bench, run `workload` |
-| lane cells | about 21,000 (ceiling 42,000) | 15,324 synthesized, 17,744 routed | signoff, lane |
-| top cells | about 13,500 (ceiling 27,000) | 13,838 synthesized, 17,598 routed | signoff, top |
+| lane cells | about 21,000 (ceiling 42,000) | 15,324 synthesized, 17,771 routed | signoff, lane |
+| top cells | about 13,500 (ceiling 27,000) | 13,838 synthesized, 17,453 routed | signoff, top |
 | lane start utilization | 53% | 31.2% (missed) | `make physical-targets`, lane floorplan trials |
 | die area | lane at most 13,000 um2, top at most 82,100 um2 | lane 15,837, top 87,165 (missed) | signoff goals |
 | lane outline | 1.4:1, about 95 x 133 um | 101.3 x 156.3 um, 1.54:1 | signoff, lane |
 | die | about 205 x 370 um | 209.1 x 416.9 um | signoff, top |
-| tap spread | at most 15 ps | 9.2 ps SS, 2.7 TT, 5.8 FF | `make clock-targets` |
-| insertion delay | at most 595 ps | 538.3 ps SS, 408.1 TT, 334.5 FF | `make clock-targets` |
-| clock skew, flops and SRAMs | at most 100 ps | 100.8 ps SS (missed), 77.1 TT, 64.3 FF; the lanes' trees spread 45.5 ps over their registers and lead their window SRAMs by up to 74.2 ps at SS. On the lane of commit 87615b2 (top of commit d733b9a): 79.6 ps SS, 61.1 TT, 51.5 FF | `make clock-targets` |
-| clock slew at register pins | at most 60 ps at TT | top: worst 50.1 ps; lane 20.7 ps | signoff clocks |
-| data slew | at most 320 ps | top: worst 228.3 ps at SS; lane 269.3 ps | signoff electrical |
-| hold buffers | under 10% of cell area | lane 5.1% (1,593 cells, 116.1 of 2,265.3 um2), top 7.5% (2,045 cells, 208.6 of 2,784.5 um2) | `make physical-targets` |
-| SLVT share | at most 25% of cells | lane 8.5%, top 4.9% | `make physical-targets` |
-| idle standard-cell power | at most 15% of full load | 4.8% (1.283 of 26.645 mW at TT) | `make idle-power` |
-| static IR drop | 0.5% lane, 2.0% top, 2.5% together | lane 0.37% VDD, 0.30% VSS; top 4.70% VDD, 4.70% VSS by signoff (open, `tool:`); top 0.80% VDD, 1.71% VSS with the lanes' current along their straps, 1.16% and 2.08% with the lane | signoff ir, `make ir-sum` ([record](runs/top_ir_spread.rst)) |
-| lane Liberty against the lane | within 5 ps or 3% | all 938 arcs within at each corner; worst -6.71 ps at SS (`sts_busy`), -4.96 TT, -4.10 FF | `make liberty-check` ([record](runs/lane_pin_spread.rst)) |
+| tap spread | at most 15 ps | 5.8 ps SS, 2.4 TT, 4.1 FF | `make clock-targets` |
+| insertion delay | at most 595 ps | 538.1 ps SS, 407.7 TT, 334.4 FF | `make clock-targets` |
+| clock skew, flops and SRAMs | at most 100 ps | 88.5 ps SS, 68.5 TT, 58.3 FF. Budget parts at SS: SRAM lead at most 45.6 ps (50), tap spread 5.8 (15), each lane's registers 44.2 ps and the strip's trees 32.2 ps (30 each; over). On the build of commit c49cca4: 100.8 ps at SS, with leads up to 74.2 ps | `make clock-targets` ([record](runs/lane_sram_clock_tune.rst)) |
+| clock slew at register pins | at most 60 ps at TT | top: worst 48.7 ps; lane 20.9 ps | signoff clocks |
+| data slew | at most 320 ps | top: worst 227.3 ps at SS; lane 264.0 ps | signoff electrical |
+| hold buffers | under 10% of cell area | lane 5.2% (1,618 cells, 118.0 of 2,267.5 um2), top 7.1% (1,930 cells, 196.9 of 2,766.6 um2) | `make physical-targets` |
+| SLVT share | at most 25% of cells | lane 8.5%, top 4.4% | `make physical-targets` |
+| idle standard-cell power | at most 15% of full load | 4.8% (1.257 of 26.411 mW at TT) | `make idle-power` |
+| static IR drop | 0.5% lane, 2.0% top, 2.5% together | lane 0.36% VDD, 0.28% VSS; top 4.70% VDD, 4.70% VSS by signoff (open, `tool:`); top 0.76% VDD, 1.71% VSS with the lanes' current along their straps, 1.11% and 2.07% with the lane | signoff ir, `make ir-sum` ([record](runs/top_ir_spread.rst)) |
+| lane Liberty against the lane | within 5 ps or 3% | all 938 arcs within at each corner; worst -6.58 ps at SS (`win_offset[1]`), -4.86 TT, -3.96 FF | `make liberty-check` |
 | hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels, with a manifest | 67 files; both LEFs match their GDS; the lane Liberty matches the committed views and the lane's own timing at every corner | `make handoff` |
 | scan shift | every chain | 3 lane chains of 632, 3 top chains of 1,280 and 84 on `clk_reg`, all pass | `make scan-sim` |
 | four-state | no X or Z on outputs after reset | pass on the current RTL | `make four-state` |
@@ -129,27 +123,30 @@ clock slew, data slew, hold buffers, SLVT share and IR drop. At the top: the
 scripted H-tree with two trim passes after routing, which bring the tap
 spread within 15 ps at every corner; timing in every mode and corner, flat
 and in signoff; clock slew at TT and data slew; the clock skew over every
-flop and SRAM at TT and FF; hold buffers under 10%; insertion delay, SLVT
-share, idle power, our IR sum and the four-state run; the lane budgets in all
-four placements, both modes and every corner.
+flop and SRAM at SS, TT and FF, with each SRAM's lead within 50 ps; hold
+buffers under 10%; insertion delay, SLVT
+share, idle power, our IR sum and the four-state run; the lane budgets on the
+setup side in all four placements, both modes and every corner.
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
 - The top's static IR drop by `signoff`, 4.70% VDD, 4.70% VSS, where the check
   takes each lane's 45.8 mW at one node although the lane's abstract shows
   all its straps; a `tool:` row, tried again on this build. Our own check
-  spreads the current along the straps: 0.80% VDD and 1.71% VSS at the top,
-  2.08% with the lane against 2.5%
+  spreads the current along the straps: 0.76% VDD and 1.71% VSS at the top,
+  2.07% with the lane against 2.5%
   ([runs/top_ir_spread.rst](runs/top_ir_spread.rst)). In a top run started
   before the lane's run had written its report, the same check took each lane
   at 0 W and passed at 0.59%; the figures here are from a run after the
   lane's.
-- The clock skew over every flop and SRAM at SS: 100.8 ps against 100. The
-  lane's own tree in this build spreads 45.5 ps over its registers and leads
-  its window SRAM `u_win5` by 74.2 ps, against 35.5 and 42.9 ps in the lane
-  of commit 87615b2, on which the top met at 79.6 ps; the two lanes differ
-  only in their pins' spacing, which moved the placement from which the tree
-  builder made the lane's tree. The lane was not built again to mend it.
+- The top's share of the hold budget on `u_lane1/cur_offset[9]` at FF: 1.0 ps
+  short (top side -1.0 ps; flat hold slack +35.3 ps, so no path fails). The
+  ECO gives each strip input a maximum delay at its budget point but no
+  minimum, so the top's hold repair works to the lane's Liberty hold
+  constraint, which the lane's own margin makes looser than the budget's
+  split; on the build of commit c49cca4 the same side held at +6.6 ps by
+  chance. The fix, a minimum delay at the hold budget point in the ECO, was
+  not made or built this time.
 - The lane's 53% start, its 1.4:1 lying outline and both die-area goals. The
   standing block reaches about 45% and does not route
   ([runs/lane_floorplan_trial.rst](runs/lane_floorplan_trial.rst)), and two
@@ -161,21 +158,29 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   (one of them equivalent), each with its reason in
   [tb/README.rst](tb/README.rst).
 
-Weaknesses found, not misses: the lane's setup slack is +33.2 ps at SS, on
-the `read_swap` fan-out; hold at FF ends at +10.1 ps in the lane and +9.1 ps
-at the top, at the flow's 10 ps margin; the top's first ECO pass stopped its
-hold repair after 4 buffers (RSZ-0064; it last read -10.5 ps at a scan
-input), and the second pass's own delay cells mended what was left.
-The top's hold repair at global route puts delay cells ahead of a fork where
+Weaknesses found, not misses: the lane's setup slack is +33.4 ps at SS (an
+output to `scan_out[2]`; +36.6 ps on the `read_swap` fan-out); hold at FF
+ends at +9.5 ps in the lane and in flat timing and +10.0 ps at the top, at or
+under the flow's 10 ps margin; the top's first ECO pass stopped its hold
+repair after 4 buffers (RSZ-0064; it last read +8.2 ps at a scan input of the
+field write data), and the second pass mended what was left. Two parts of
+the skew budget stay over their 30 ps: each lane's registers spread over
+44.2 ps at SS (40.4 TT, 38.9 FF) and the strip's trees over 32.2 ps at SS;
+the skew meets since the SRAMs' lead is shortened to 35 ps, as the budget
+allows. The lane's SRAM clock sizing measures each lead against the lane's
+own registers, where the flat check also counts the top's registers behind
+the lane's inputs (within 1.3 ps for the window SRAMs and 5.2 ps for the
+reference SRAM on the lane of commit c49cca4). On the build of commit c49cca4
+the top's hold repair at global route put delay cells ahead of a fork where
 one strip register feeds all four lanes (a 114 ps cell on `fill_data[45]`);
 the budget hold in the ECO mends the setup side after the fact, but the
-global route's repair does not see the budget. The ECO's budget point is the
-lane's latency alone less a 15 ps margin, where the boundary check takes the
-flat tree's; on the build of commit 64a87cf the two lay 12.9 ps apart. The
-second ECO pass has stopped twice on the same pin without access
-(`u_field.u_neighbour.word[19]$_DFFE_PP_/SE`, a scan-enable branch) on the
-lane of commit 87615b2 and been run again; the build of commit c49cca4 did
-not meet it.
+global route's repair does not see the budget, and this build was not
+searched for such cells. The ECO's budget point is the lane's latency alone
+less a 15 ps margin, where the boundary check takes the flat tree's; on the
+build of commit 64a87cf the two lay 12.9 ps apart. A routed stage can stop on
+a pin without access and run again: the top's second ECO pass did so twice
+on the lane of commit 87615b2, and the lane's hold ECO once in this build
+(`u_reference.held_beat[0]`, a scan input).
 
 ## RTL freeze
 
@@ -259,7 +264,11 @@ detailed route took 53 minutes and its hold ECO 17; the top of commit
 first trim, before its first ECO pass stalled. In the build of commit c49cca4, beside
 other builds for most of its run, the lane's detailed route took 33 minutes
 and its hold ECO 18, and the top's global route 17, detailed route 24, first trim
-16 and its ECO passes 27 and 18. `make handoff` then collects both levels' views with a manifest,
+16 and its ECO passes 27 and 18. In the build of commit 470a477 the lane's global
+route took 19 minutes (10 more than before, for the SRAM clock sizing), its detailed
+route 46 and its hold ECO 40 in two runs, beside a trial build for their first 50
+minutes; the top's global route took 23, detailed route 23, first trim 13 and its ECO
+passes 21 and 15. `make handoff` then collects both levels' views with a manifest,
 and `make liberty-check` and `make boundary-timing` give the lane's Liberty
 against the lane and the lane budgets in the four placements.
 

@@ -95,8 +95,64 @@ foreach inst [$block getInsts] {
   }
   puts [format "eco: %s, capture clock at its pin %.1f ps, budget point %.1f ps at SS" $lane \
     [expr {$capture - $pme::clk_period}] $budget]
+
+  # The hold side: the lane's SDC lets a strip input change no earlier than the mean clock at
+  # the lane's registers (minimum input delay 0), and the top's hold repair saw only the
+  # lane's Liberty hold constraint at the pin, which allows for the lane's own data path and
+  # is looser. On the build of commit 470a477, u_lane1's cur_offset[9] changed 1.0 ps before
+  # its budget point at FF (scripts/boundary_timing.tcl) with 35.3 ps of flat hold slack. Each
+  # strip input therefore gets a minimum delay, per edge, that puts its hold required time at
+  # the budget point in each loaded corner: the capture clock's late arrival at the lane's pin,
+  # plus the lane's latency at that corner. A minimum delay adds to the Liberty hold
+  # constraint (a probe on the database of that build: required 266.6 ps at FF with none,
+  # 416.6 with 150), so it is the gap between the two. On that build the point taken so lay
+  # 7.9 ps after the boundary check's (the lane's registers, flat, sat 123.1 ps behind its pin
+  # at FF, midway between early and late, and the derate down to the lane's first clock load
+  # was 11.4 ps); the hold repair's margin comes on top. All pins are read first, since each
+  # exception makes the next query time the block again.
+  foreach corner $::loaded_corners {
+    sta::redirect_string_begin
+    report_checks -path_delay min -format full_clock_expanded -corner $corner -to [lindex $pins 0]
+    set text [sta::redirect_string_end]
+    set late {}
+    foreach line [split $text "\n"] {
+      if {[regexp "^\\s+\[-0-9.\]+\\s+(\[-0-9.\]+) \\^ [string map {. \\.} $lane]/clk " $line -> time]} {
+        set late $time
+      }
+    }
+    if {$late eq ""} {
+      error "eco: no capture clock at $lane/clk in the hold path to [get_full_name [lindex $pins 0]] at $corner"
+    }
+    set point [expr {$late + [lindex [lane_latency $corner 0] 0]}]
+    dict set hold_points $lane $corner $point
+    puts [format "eco: %s, capture clock at its pin %.1f ps, hold budget point %.1f ps at %s" $lane $late $point $corner]
+  }
+  foreach pin $pins {
+    foreach edge {rise fall} {
+      set looser {}
+      foreach corner $::loaded_corners {
+        foreach path [find_timing_paths -path_delay min -corner $corner -${edge}_to $pin -group_path_count 1 -endpoint_path_count 1] {
+          set slack [get_property $path slack]
+          set arrival [get_property [lindex [get_property $path points] end] arrival]
+          if {[string is double -strict $slack] && abs($slack) < 1e9} {
+            lappend looser [expr {[dict get $hold_points $lane $corner] - ($arrival - $slack)}]
+          }
+        }
+      }
+      if {[llength $looser] > 0 && [tcl::mathfunc::max {*}$looser] > 0} {
+        lappend hold_budgets [list $pin $edge [tcl::mathfunc::max {*}$looser]]
+      }
+    }
+  }
 }
 puts "eco: $lane_budget_pins lane inputs held to their budget"
+set lane_hold_budgets 0
+foreach entry [expr {[info exists hold_budgets] ? $hold_budgets : {}}] {
+  lassign $entry pin edge delay
+  set_min_delay $delay -${edge}_to $pin
+  incr lane_hold_budgets
+}
+puts "eco: $lane_hold_budgets lane input edges held to their hold budget"
 
 # Where each cell stands now, so that the nets of what moves can be rerouted
 set before {}

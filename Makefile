@@ -107,7 +107,7 @@ $(LANE)/9_route.spef: $(LANE)/9_route.odb flow/extract.tcl
 $(LANE)/10_hold.odb: export ECO_SOURCE = 9_route
 $(LANE)/10_hold.odb: export ECO_STAGE = 10_hold
 $(LANE)/10_hold.odb: export ECO_CLOCK_SIZING = 0
-$(LANE)/10_hold.odb: $(LANE)/9_route.odb $(LANE)/9_route.spef flow/eco.tcl flow/route_access.tcl flow/sram_clock_tune.tcl
+$(LANE)/10_hold.odb: $(LANE)/9_route.odb $(LANE)/9_route.spef flow/eco.tcl flow/route_access.tcl flow/sram_clock_tune.tcl flow/register_clock_trim.tcl $(LANE_SETTINGS)
 	$(call openroad_retry,pme_lane,eco)
 
 $(LANE)/11_fix.odb: export FIX_SOURCE = 10_hold

@@ -154,6 +154,16 @@ foreach entry [expr {[info exists hold_budgets] ? $hold_budgets : {}}] {
 }
 puts "eco: $lane_hold_budgets lane input edges held to their hold budget"
 
+# Register clocks, on a level that sets a goal for them, in the pass that leaves the rest of
+# the clock alone, before its hold repair. The trim changes flavours only, ahead of the
+# snapshot below and of the incremental route, so that the trimmed cells keep their wires:
+# the incremental route drops the wires of every net whose cell changes while it runs.
+if {!$clock_sizing && [info exists register_trim_goal]} {
+  source [file join [file dirname [info script]] register_clock_trim.tcl]
+  set register_trim_lines [trim_register_clocks $register_trim_goal 4]
+  puts [join $register_trim_lines "\n"]
+}
+
 # Where each cell stands now, so that the nets of what moves can be rerouted
 set before {}
 foreach inst [$block getInsts] {
@@ -162,6 +172,17 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route {*}$::route_flags -start_incremental
+
+# A register that the trim could not reach gets a buffer of its own, a new cell that is placed
+# and routed with the rest below
+if {!$clock_sizing && [info exists register_trim_goal]} {
+  lappend register_trim_lines "" "registers on nets that feed clock cells too:" {*}[buffer_lone_registers]
+  lappend register_trim_lines [format "spread of all registers at SS now %.1f ps" [trim_spread [concat $trim_all [dict keys $trim_lone]]]]
+  set file [open $build_dir/reports/$eco_stage.register_clocks.txt w]
+  puts $file [join $register_trim_lines "\n"]
+  close $file
+  puts [join [lrange $register_trim_lines end-3 end] "\n"]
+}
 
 # SRAM clocks, on a level that clocks its SRAMs ahead of their registers, in the pass that
 # leaves the rest of the clock alone, before its hold repair: global route sizes each SRAM's

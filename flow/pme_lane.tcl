@@ -40,6 +40,10 @@ set sram_clock_lead 50.0
 set sram_route_lead 35.0
 set hold_margin 10.0
 set sram_clock_cell BUFx4_ASAP7_75t_$first_vt
+# The hold ECO closes up the registers' clock arrivals on the extracted wires, by flavour, to
+# within this much at SS (flow/register_clock_trim.tcl); the skew budget gives a lane's own
+# tree 30 ps
+set register_trim_goal 15.0
 
 # Global route: capacity kept back on every layer for the detailed router
 set routing_adjustment 0.25

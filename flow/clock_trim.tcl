@@ -1,5 +1,5 @@
 # Clock trim on the routed top: late branches of the H-tree and late groups below the strip's
-# taps are made faster, early ones are never delayed
+# taps are made faster; early groups below the taps are made slower, early H-tree branches never
 source [file join [file dirname [info script]] openroad.tcl]
 source [file join [file dirname [info script]] route_access.tcl]
 
@@ -253,42 +253,73 @@ set start_local [spread [dict values [local_insertions]]]
 # faster a round, the highest cells first, if that lowers the latest of them and leaves none
 # under the earliest. Only the flavour changes here, so the local trees keep their wires: on
 # the first routed top, sizes below the taps bought 2 ps more (83.0 against 85.0 ps of local
-# spread) for some 150 rerouted nets.
+# spread) for some 150 rerouted nets. Each cell all of whose registers lie under the latest
+# local insertion less the goal takes one flavour slower, if that raises the earliest of them
+# and puts none over the latest: the latest register, and the insertion delay with it, stay
+# where they are. With faster steps alone, the strip's registers on the top of commit
+# 470a477 still spread over 32.2 ps against their taps at SS in the flat tree, against the
+# 30 ps of the skew budget.
+proc slower {master} {
+  global vt_ladder db
+  if {![regexp {^([A-Za-z0-9]+)_ASAP7_75t_([A-Z]+)$} [$master getName] -> size vt]} {
+    return NULL
+  }
+  set index [lsearch -exact $vt_ladder $vt]
+  if {$index < 1} {
+    return NULL
+  }
+  return [$db findMaster ${size}_ASAP7_75t_[lindex $vt_ladder [expr {$index - 1}]]]
+}
 set local_moves 0
+set local_slowed 0
 for {set round 1} {$round <= $trim_rounds} {incr round} {
   set values [dict values [local_insertions]]
   set floor [tcl::mathfunc::min {*}$values]
+  set latest [tcl::mathfunc::max {*}$values]
   set ceiling [expr {$floor + $local_goal}]
   set order [lsort -integer -index 1 [lmap {name depth} $cell_depth { list $name $depth }]]
   set moved 0
+  set slowed 0
   foreach entry $order {
     set name [lindex $entry 0]
     if {[llength [dict get $cell_registers $name]] == 0} {
       continue
     }
     set locals [cell_locals $name]
-    if {[tcl::mathfunc::min {*}$locals] <= $ceiling} {
-      continue
-    }
     set inst [$block findInst $name]
     set original [$inst getMaster]
-    set best [list [tcl::mathfunc::max {*}$locals] $original]
-    foreach master [faster $original 0] {
+    if {[tcl::mathfunc::min {*}$locals] > $ceiling} {
+      set best [list [tcl::mathfunc::max {*}$locals] $original]
+      foreach master [faster $original 0] {
+        swap $inst $master
+        set trial [cell_locals $name]
+        if {[tcl::mathfunc::min {*}$trial] >= $floor && [tcl::mathfunc::max {*}$trial] < [lindex $best 0] - 0.5} {
+          set best [list [tcl::mathfunc::max {*}$trial] $master]
+        }
+      }
+      swap $inst [lindex $best 1]
+      if {[lindex $best 1] ne $original} {
+        incr moved
+      }
+    } elseif {[tcl::mathfunc::max {*}$locals] < $latest - $local_goal} {
+      set master [slower $original]
+      if {$master eq "NULL"} {
+        continue
+      }
       swap $inst $master
       set trial [cell_locals $name]
-      if {[tcl::mathfunc::min {*}$trial] >= $floor && [tcl::mathfunc::max {*}$trial] < [lindex $best 0] - 0.5} {
-        set best [list [tcl::mathfunc::max {*}$trial] $master]
+      if {[tcl::mathfunc::min {*}$trial] > [tcl::mathfunc::min {*}$locals] + 0.5 && [tcl::mathfunc::max {*}$trial] <= $latest} {
+        incr slowed
+      } else {
+        swap $inst $original
       }
-    }
-    swap $inst [lindex $best 1]
-    if {[lindex $best 1] ne $original} {
-      incr moved
     }
   }
   incr local_moves $moved
-  puts [format "clock trim: below the taps, round %d, local insertion %.1f to %.1f ps, %d cells faster" \
-    $round $floor [tcl::mathfunc::max {*}$values] $moved]
-  if {$moved == 0} {
+  incr local_slowed $slowed
+  puts [format "clock trim: below the taps, round %d, local insertion %.1f to %.1f ps, %d cells faster, %d slower" \
+    $round $floor $latest $moved $slowed]
+  if {$moved + $slowed == 0} {
     break
   }
 }
@@ -379,7 +410,8 @@ foreach corner $corner_names {
 lappend lines $row ""
 lappend lines [format "local insertion spread below the taps at SS (late arrivals): %.1f ps, now %.1f ps" \
   $start_local $end_local]
-lappend lines [format "cells made faster: %d below the taps, %d on the H-tree" $local_moves $leaf_moves] ""
+lappend lines [format "cells made faster: %d below the taps, %d on the H-tree; made slower: %d below the taps" \
+  $local_moves $leaf_moves $local_slowed] ""
 dict for {name master} $changed {
   set now [[[$block findInst $name] getMaster] getName]
   if {$now ne $master} {

@@ -214,6 +214,40 @@ the second step takes up. With both steps the lane of commit 470a477 ends at
 the skew budget's 50 ps leave room for the ECO's reroute. The stages write
 ``reports/8_groute.sram_clocks.txt`` and ``reports/10_hold.sram_clocks.txt``.
 
+The clock stage's balance works on placement parasitics and only moves late
+cells. Once routed, the lane of commit 470a477 still spread its registers
+over 46.8 ps at SS (44.2 ps in the flat tree against the skew budget's 30 ps
+for a lane's own tree): the 256 registers under one clock gate arrived 14.7
+ps ahead of the mean, and the leaves behind a long-wire buffer and a channel
+buffer up to 29 ps after it. So the lane's hold ECO (``10_hold``), before
+anything else, trims the registers' clock arrivals on the extracted
+parasitics (``flow/register_clock_trim.tcl``, goal ``register_trim_goal`` of
+15 ps in ``flow/pme_lane.tcl``):
+
+#. Each clock cell below the lane's clock port, the highest first, takes one
+   flavour faster if all its registers lie more than the goal after the
+   earliest register, or one flavour slower if all lie more than the goal
+   before the latest, where the step moves its registers the right way and
+   puts none past the earliest or latest of all. Only flavours change, and
+   the flavours share one footprint, so the trim runs ahead of the ECO's
+   snapshot and incremental route and the trimmed cells keep their wires
+   (the incremental route drops the wires of a net whose cell changes while
+   it runs). Unlike the top's trim, early groups may be slowed here: the
+   latest register, and the insertion delay with it, stays where it is.
+#. A register on a net that also feeds clock cells shares its driver with
+   later registers, so no flavour above it moves it alone, and it counts in
+   neither bound of the first step. One such register on the lane sat 11.4
+   ps ahead of all others, on the net of a long-wire buffer whose other load
+   led to the latest registers. Each one that arrives before the earliest of
+   the others gets a buffer of its own at its clock pin, of the size and
+   flavour that brings it nearest their mean; the ECO places and routes it
+   with its other new cells.
+
+A probe of both steps on the routed lane of commit 470a477 took the spread
+of its registers at SS from 46.8 to 14.1 ps, with 65 cells changed and one
+buffer. The SRAM buffers are then sized to their 35 ps lead on the trimmed
+tree (step 2 above). The stage writes ``reports/10_hold.register_clocks.txt``.
+
 The lane is routed, extracted and
 given a hold ECO (``10_hold``, the second ECO pass described below). A last
 stage (``11_fix``, ``flow/route_fix.tcl``) routes again the nets of any
@@ -278,9 +312,17 @@ Trim after routing
 Routing moves the leaves apart again (34.7 ps of leaf spread at SS on the
 routed top of commit 139a2a6, against 15 ps allowed). ``flow/clock_trim.tcl``
 reads the routed top with its extracted parasitics at SS, TT and FF and makes
-the late parts faster, never the early ones slower. Below the taps, each clock
-cell all of whose registers are late takes one step a round, the highest cells
-first. On the H-tree, each leaf's path takes steps while the summed squared
+the late parts faster. Below the taps, each clock cell all of whose registers
+lie more than 25 ps after the earliest local insertion (a register's arrival
+less its tap's) takes one step faster a round, the highest cells first, and
+each cell all of whose registers lie more than 25 ps before the latest takes
+one flavour slower, where that raises the earliest of them and puts none past
+the latest, so the insertion delay stays. With faster steps alone the strip's
+registers on the top of commit 470a477 still spread over 32.2 ps against
+their taps at SS in the flat tree, against the skew budget's 30 ps; a probe of
+the first pass with both directions on that top's routed database took the
+local insertion spread from 58.4 to 21.7 ps, against 33.8 ps with faster steps
+alone. Early H-tree branches are never slowed. On the H-tree, each leaf's path takes steps while the summed squared
 lateness of the leaves behind the earliest leaf, over the three corners,
 falls. A step is the next faster flavour of the same cell (RVT to LVT to SLVT,
 with the same footprint and wires) or the next size up. Cells that grew are

@@ -443,6 +443,32 @@ the lane's registers sat 220.6 ps behind its pin flat against 230.2 ps in the
 lane alone, the derate down to the lane's first clock load was 3.3 ps more
 than at its pin, and the lane's port wire added 1.6 ps. A probe of the rule
 on that build's final database read -13.1 ps on ``u_lane2/fill_data[45]``,
-where the boundary check read -12.6 ps. The constraint lives only in the ECO's
-session and tightens the clock's own requirement; it relaxes nothing, and
-sign-off never reads it.
+where the boundary check read -12.6 ps.
+
+The hold side is held the same way. The top's hold repair sees the lane's
+Liberty hold constraint at the pin, which allows for the lane's own data path
+behind the pin and lies up to tens of ps before the budget point; on the build
+of commit 470a477 the top's share of hold on ``u_lane1/cur_offset[9]`` ended
+1.0 ps short at FF with 35.3 ps of flat hold slack. So each strip input also
+gets a ``set_min_delay`` for each edge, rising and falling apart, that puts
+its hold required time at the budget point at the fast corner, where hold
+binds: the capture clock's late arrival at the lane's ``clk`` pin at FF plus
+the lane's latency at FF. In OpenSTA a minimum delay to a pin with a hold
+check adds to that check (a probe on that build's database read a required
+time of 266.6 ps at FF with none and 416.6 ps with 150), so the value is the
+gap between the budget point and the pin's required time, and only a positive
+gap is set. One value serves every corner, and the gap grows with the lane's
+latency faster than the Liberty constraint does: 151.9 ps at SS against 59.0
+ps at FF on ``u_lane1/cur_offset[9]`` of that build; on the build of commit
+ada22b7, which set the larger of the two, the ECO read hold at -80.4 ps at FF
+on ``u_lane0/fill_data[9]`` and its repair gave up. At SS the fast corner's gap leaves the requirement
+before the slow corner's budget point. On the build of commit 470a477 the
+point so taken lay 7.9 ps after the boundary check's at FF, since the lane's
+registers sat 123.1 ps behind the pin flat, midway between early and late,
+against the lane view's 142.4 ps, less the 11.4 ps of derate down to the
+lane's first clock load; the hold repair's 10 ps margin comes on top. All
+pins are read before any exception is set, since each one makes the next
+query time the block again.
+
+These constraints live only in the ECO's session and tighten the clock's own
+requirement; they relax nothing, and sign-off never reads them.

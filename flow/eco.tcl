@@ -102,45 +102,42 @@ foreach inst [$block getInsts] {
   # is looser. On the build of commit 470a477, u_lane1's cur_offset[9] changed 1.0 ps before
   # its budget point at FF (scripts/boundary_timing.tcl) with 35.3 ps of flat hold slack. Each
   # strip input therefore gets a minimum delay, per edge, that puts its hold required time at
-  # the budget point in each loaded corner: the capture clock's late arrival at the lane's pin,
-  # plus the lane's latency at that corner. A minimum delay adds to the Liberty hold
-  # constraint (a probe on the database of that build: required 266.6 ps at FF with none,
-  # 416.6 with 150), so it is the gap between the two. On that build the point taken so lay
-  # 7.9 ps after the boundary check's (the lane's registers, flat, sat 123.1 ps behind its pin
-  # at FF, midway between early and late, and the derate down to the lane's first clock load
-  # was 11.4 ps); the hold repair's margin comes on top. All pins are read first, since each
-  # exception makes the next query time the block again.
-  foreach corner $::loaded_corners {
-    sta::redirect_string_begin
-    report_checks -path_delay min -format full_clock_expanded -corner $corner -to [lindex $pins 0]
-    set text [sta::redirect_string_end]
-    set late {}
-    foreach line [split $text "\n"] {
-      if {[regexp "^\\s+\[-0-9.\]+\\s+(\[-0-9.\]+) \\^ [string map {. \\.} $lane]/clk " $line -> time]} {
-        set late $time
-      }
+  # the budget point at the fast corner, where hold binds: the capture clock's late arrival at
+  # the lane's pin, plus the lane's latency at that corner. A minimum delay adds to the
+  # Liberty hold constraint (a probe on the database of that build: required 266.6 ps at FF
+  # with none, 416.6 with 150), so it is the gap between the two. One value serves every
+  # corner, and the gap grows with the lane's latency faster than the Liberty constraint does
+  # (151.9 ps at SS against 59.0 at FF on u_lane1/cur_offset[9] of that build): on the build
+  # of commit ada22b7, which set the larger of the two, the ECO read hold at -80.4 ps at FF
+  # on u_lane0/fill_data[9] and its repair gave up. At SS the fast corner's gap leaves the
+  # requirement before the slow corner's budget point. On that build the point
+  # taken so lay 7.9 ps after the boundary check's at FF (the lane's registers, flat, sat
+  # 123.1 ps behind its pin, midway between early and late, and the derate down to the
+  # lane's first clock load was 11.4 ps); the hold repair's margin comes on top. All pins are
+  # read first, since each exception makes the next query time the block again.
+  set fast [lindex $::loaded_corners end]
+  sta::redirect_string_begin
+  report_checks -path_delay min -format full_clock_expanded -corner $fast -to [lindex $pins 0]
+  set text [sta::redirect_string_end]
+  set late {}
+  foreach line [split $text "\n"] {
+    if {[regexp "^\\s+\[-0-9.\]+\\s+(\[-0-9.\]+) \\^ [string map {. \\.} $lane]/clk " $line -> time]} {
+      set late $time
     }
-    if {$late eq ""} {
-      error "eco: no capture clock at $lane/clk in the hold path to [get_full_name [lindex $pins 0]] at $corner"
-    }
-    set point [expr {$late + [lindex [lane_latency $corner 0] 0]}]
-    dict set hold_points $lane $corner $point
-    puts [format "eco: %s, capture clock at its pin %.1f ps, hold budget point %.1f ps at %s" $lane $late $point $corner]
   }
+  if {$late eq ""} {
+    error "eco: no capture clock at $lane/clk in the hold path to [get_full_name [lindex $pins 0]] at $fast"
+  }
+  set hold_point [expr {$late + [lindex [lane_latency $fast 0] 0]}]
+  puts [format "eco: %s, capture clock at its pin %.1f ps, hold budget point %.1f ps at %s" $lane $late $hold_point $fast]
   foreach pin $pins {
     foreach edge {rise fall} {
-      set looser {}
-      foreach corner $::loaded_corners {
-        foreach path [find_timing_paths -path_delay min -corner $corner -${edge}_to $pin -group_path_count 1 -endpoint_path_count 1] {
-          set slack [get_property $path slack]
-          set arrival [get_property [lindex [get_property $path points] end] arrival]
-          if {[string is double -strict $slack] && abs($slack) < 1e9} {
-            lappend looser [expr {[dict get $hold_points $lane $corner] - ($arrival - $slack)}]
-          }
+      foreach path [find_timing_paths -path_delay min -corner $fast -${edge}_to $pin -group_path_count 1 -endpoint_path_count 1] {
+        set slack [get_property $path slack]
+        set arrival [get_property [lindex [get_property $path points] end] arrival]
+        if {[string is double -strict $slack] && abs($slack) < 1e9 && $hold_point - ($arrival - $slack) > 0} {
+          lappend hold_budgets [list $pin $edge [expr {$hold_point - ($arrival - $slack)}]]
         }
-      }
-      if {[llength $looser] > 0 && [tcl::mathfunc::max {*}$looser] > 0} {
-        lappend hold_budgets [list $pin $edge [tcl::mathfunc::max {*}$looser]]
       }
     }
   }

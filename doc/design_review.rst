@@ -219,7 +219,11 @@ R18 to R22 came from reading that revision.
        between the taps, a trim step after extraction that reaches below
        the taps.
      - ``make clock-targets`` on the routed top at SS, TT and FF, which now
-       reports each part, and the trim step ``flow/clock_trim.tcl``.
+       reports each part, the trim step ``flow/clock_trim.tcl`` and, below
+       each lane's pin, the lane's trim ``flow/register_clock_trim.tcl``. On
+       the build of commit ac5748c each lane's registers spread over 14.0 ps
+       at SS and the strip's trees over 37.6 ps, which is open
+       (``signoff/pending``).
    * - R22
      - serious
      - The IR split assumed about 26 mW a lane, and the lane measures

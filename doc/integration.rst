@@ -198,20 +198,20 @@ and 4.70% on VSS, each at a lane's centre, because it takes each lane as one
 node that draws the lane's whole current. Our own check spreads the lane's
 current evenly along its M5 straps, with the same resistances, bumps and
 powers (run record "Top: static drop with the lane current spread"). The
-figures below are from the build of commit 470a477; the builds of commits
-face81b, de442cf, 942bc8c and c49cca4 gave the same top figures within 0.05%,
-and a lane of 0.28% to 0.37%.
+figures below are from the build of commit ac5748c; the builds of commits
+face81b, de442cf, 942bc8c, c49cca4 and 470a477 gave the same top figures
+within 0.05%, and a lane of 0.28% to 0.37%.
 
 =====================================  ======  ======  =======
 figure                                 VDD     VSS     limit
 =====================================  ======  ======  =======
-lane, own sign-off                     0.36%   0.28%   0.5%
-top, sign-off IR check                 4.70%   4.70%   2.0%
+lane, own sign-off                     0.35%   0.30%   0.5%
+top, sign-off IR check                 4.70%   4.71%   2.0%
 top, lane current spread               0.76%   1.71%   2.0%
-lane and top together, spread          1.11%   2.07%   2.5%
+lane and top together, spread          1.10%   2.06%   2.5%
 =====================================  ======  ======  =======
 
-The sum adds the lane's worse rail, 0.36%, to each rail of the top.
+The sum adds the lane's worse rail, 0.35%, to each rail of the top.
 
 VSS is closest to its limit. The worst point is the foot of a lane's
 outermost strap in the lower right corner, 45 um from the nearest VSS bump.
@@ -345,21 +345,25 @@ in a copy of the lane's LEF and checked against the routed lane's GDS::
 Items not signed off
 --------------------
 
-These items stand open. The figures are from the build of commit 470a477
+These items stand open. The figures are from the build of commit ac5748c
 and our own checks on it (lane and top), and from the lane's floorplan
 trials. The top's ``signoff`` run is open on the static drop, the lane's
 open verdict and the die area; its setup, hold, clock slew and data slew
 pass in both modes at every corner. The lane's run is open only on its die
 area. The lane's Liberty views now match the lane's own timing at every
 corner (run record "Lane pins four tracks apart"), and the lane budgets
-hold in all four placements but for the top's share of hold on
-``u_lane1/cur_offset[9]`` at FF, 1.0 ps short with +35.3 ps of flat hold
-slack: the ECO holds the top to the budgets on the setup side only (run
-record "Top ECO held to the lanes' input budgets"). The
-clock skew over every flop and SRAM meets at every corner, 88.5 ps at SS,
-since the lane sizes its SRAM clock buffers on routed parasitics (run record
-"Lane SRAM clocks sized on routed parasitics"; 100.8 ps on the build of
-commit c49cca4). The lane outline stays standing at 101.3 x 156.3 um.
+hold in all four placements, on the hold side too since the ECO gives each
+strip input a minimum delay at its hold budget point, but for the top's
+share of setup on ``u_lane2/fill_data[97]`` at SS, 11.2 ps short with no
+flat violation. Its cause is the slew at the lanes' input pins, which no
+check sees: the top drives 102 of them over the kit's 320 ps at SS, up to
+636.6 ps, since the lane's Liberty views give input pins no limit (run
+record "Register clock trims and the lane inputs' hold budget"). A user who
+integrates the lane should hold its input pins to 320 ps. The clock skew over
+every flop and SRAM meets at every corner, 74.0 ps at SS, and each lane's
+registers spread over 14.0 ps there, since the lane trims its clock cells by
+flavour on the routed wires; the strip's trees spread over 37.6 ps, over
+their 30 ps part of the budget. The lane outline stays standing at 101.3 x 156.3 um.
 
 .. list-table::
    :header-rows: 1
@@ -369,9 +373,9 @@ commit c49cca4). The lane outline stays standing at 101.3 x 156.3 um.
      - figure
      - limit or plan
    * - top static drop (sign-off IR check, a limit of the tool)
-     - 4.70% VDD, 4.70% VSS at the lanes' centres, with each lane at one node.
-       Spread along the lane's straps, 0.76% and 1.71%, and 1.11% and 2.07%
-       with the lane's 0.36%.
+     - 4.70% VDD, 4.71% VSS at the lanes' centres, with each lane at one node.
+       Spread along the lane's straps, 0.76% and 1.71%, and 1.10% and 2.06%
+       with the lane's 0.35%.
      - 2.0% top, 2.5% together
    * - lane start utilization
      - 31.2%. With the specified window block and reference SRAM the lane's
@@ -396,6 +400,18 @@ commit c49cca4). The lane outline stays standing at 101.3 x 156.3 um.
    * - lane reference SRAM
      - under the window block, because the lane stands
      - beside it in the macro row
+   * - top's share of the lane input budget, setup
+     - -11.2 ps at SS on ``u_lane2/fill_data[97]``, both modes; no flat
+       violation
+     - 0 or more
+   * - slew at the lanes' input pins
+     - 102 pins over 320 ps at SS, up to 636.6 ps on
+       ``u_lane2/fill_data[24]``; the lane's views give input pins no limit,
+       so sign-off does not see them
+     - 320 ps, the kit's limit
+   * - strip's trees below their taps
+     - 37.6 ps at SS (28.5 TT, 26.5 FF), flat; the skew as a whole 74.0 ps
+     - 30 ps of the 100 ps skew budget
 
 The lane floorplans are described in the run records "Lane: floorplan trial
 toward 53%" and "Lane: lying floorplans at 53%".

@@ -98,6 +98,12 @@ top, 470a477 build        clock tree   111.7            0.0                10.1 
 top, 470a477 build        global       89.0             0.0                6.4    0         2749  17,274  `lane_sram_clock_tune`_
 top, 470a477 build        detailed     161.3            0.0                -29.8            2749  17,274  `lane_sram_clock_tune`_
 top, 470a477 build        final        114.5            0.0                10.0             2767  17,453  `lane_sram_clock_tune`_
+lane, ac5748c build       final        29.6             0.0                6.0              2273  17,840  `clock_trims_and_hold_budget`_
+top, ac5748c build        clock tree   49.3             0.0                10.0             2493  15,014  `clock_trims_and_hold_budget`_
+top, ac5748c build        global       103.1            0.0                2.3    0         2723  17,029  `clock_trims_and_hold_budget`_
+top, ac5748c build        detailed     203.0            0.0                -55.0            2723  17,029  `clock_trims_and_hold_budget`_
+top, ac5748c build        final        37.3             0.0                2.6              2746  17,259  `clock_trims_and_hold_budget`_
+top, design slew limit    global       stopped                                                            `clock_trims_and_hold_budget`_
 ========================  ===========  ===============  =================  =====  ========  ====  ======  ========================
 
 From the routed rows on, slack is with propagated clocks; the extracted row
@@ -138,6 +144,7 @@ macros rather than by the 53% utilization (see `lane_reference_sram`_).
 .. _top_lane_budget_eco: top_lane_budget_eco.rst
 .. _lane_pin_spread: lane_pin_spread.rst
 .. _lane_sram_clock_tune: lane_sram_clock_tune.rst
+.. _clock_trims_and_hold_budget: clock_trims_and_hold_budget.rst
 .. _top_scan_enable: top_scan_enable.rst
 .. _check_floorplan_failure: check_floorplan_failure.rst
 .. _patch_width: patch_width.rst

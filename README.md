@@ -23,16 +23,16 @@ constraints in [doc/constraints.rst](doc/constraints.rst), the clock tree in
 ## Status
 
 **The design is not signed off at either level.** Every figure below comes
-from one build folder, called the build of commit 470a477, unless its row
-names another. Its lane took the clock stage of the build of commit c49cca4,
-whose scripts up to that stage are unchanged, and ran global route, detailed
-route, the hold ECO, the last routing stage, the GDS and the views at 4
-threads on commit 470a477 (global route on a version of its new sizing script
-that differs only in arguments that keep their defaults there, see
-[runs/lane_sram_clock_tune.rst](runs/lane_sram_clock_tune.rst)). Then, on
-commit 470a477 with those views in `views/`: `make` of the top from synthesis
-at 10 threads, `signoff` at both levels with `--record`, and our own checks.
-The lane's three Liberty views in `views/` and the rows of
+from one build folder, called the build of commit ac5748c, unless its row
+names another. Its lane took every stage up to detailed route and extraction
+from the build of commit 470a477, whose scripts for them are unchanged, and
+ran the hold ECO, the last routing stage, the GDS and the views at 4 threads
+(the ECO on commit c5a3d4c, whose ECO script differs from commit ac5748c's
+only in a step that runs on the top alone, see
+[runs/clock_trims_and_hold_budget.rst](runs/clock_trims_and_hold_budget.rst)).
+Then, on commit ac5748c with those views in `views/`: `make` of the top from
+synthesis at 10 threads, `signoff` at both levels with `--record`, and our own
+checks. The lane's three Liberty views in `views/` and the rows of
 [runs/signoff.csv](runs/signoff.csv) were written from it.
 
 - **The lane** ends SIGNOFF OPEN with 28 checks passed; its only open item is
@@ -45,26 +45,31 @@ The lane's three Liberty views in `views/` and the rows of
   die-area goal (87,165 um2 against 82,100); setup, hold, clock slew and data
   slew pass in both modes at every corner.
 - Our own checks meet on flat timing across both levels, tap spread, insertion, the clock skew over every flop
-  and SRAM at every corner (88.5 ps at SS, 68.5 at TT, 58.3 at FF), hold
+  and SRAM at every corner (74.0 ps at SS, 60.6 at TT, 53.2 at FF), hold
   buffers, SLVT, idle power, the IR sum, the lane's Liberty against the lane,
   scan shift through every chain and the four-state run. Two of our figures
   miss: the lane's start utilization (31.2% against 53%), and the lane
-  budgets, where the top's share of hold on one lane input falls 1.0 ps short
-  at FF (`u_lane1/cur_offset[9]`), since the ECO holds the top to the budgets
-  on the setup side only.
+  budgets, where the top's share of setup on one lane input falls 11.2 ps
+  short at SS (`u_lane2/fill_data[97]`). A probe found its cause, which no
+  check of sign-off or ours measures: the top drives 102 lane input pins over
+  the kit's 320 ps slew limit at SS, up to 636.6 ps, since the lane's views
+  give its input pins no limit.
 
-The change since the build of commit c49cca4, whose figures the README had
-given:
+The changes since the build of commit 470a477, whose figures the README had
+given ([runs/clock_trims_and_hold_budget.rst](runs/clock_trims_and_hold_budget.rst)):
 
-- The lane sizes its SRAMs' clock buffers on routed parasitics (commit
-  470a477, `flow/sram_clock_tune.tcl`): global route sizes each before its
-  repairs and picks its flavour after them, and the hold ECO sizes it again
-  on the extracted wires, each time to a lead of 35 ps over the registers
-  that drive the SRAM. The clock stage had set every lead to 50 ps on
-  placement parasitics, and once routed they lay between 32.0 and 75.5 ps;
-  now they end between 31.2 and 45.5 ps, each lane's sinks spread over 64.5
-  ps instead of 95.8, and the skew at SS, 100.8 ps before, is 88.5 ps
-  ([runs/lane_sram_clock_tune.rst](runs/lane_sram_clock_tune.rst)).
+- The lane's hold ECO trims its registers' clock arrivals by flavour on the
+  extracted wires (commit c5a3d4c, `flow/register_clock_trim.tcl`), and gives
+  one register on a shared clock net a buffer of its own: each lane's
+  registers now spread over 14.0 ps at SS, 22.9 at TT and 27.8 at FF in the
+  flat tree, against 44.2, 40.4 and 38.9, and within the skew budget's 30 ps.
+- The top's clock trim also slows early groups below the taps (commit
+  74b9b12). The strip's trees did not gain in the flat check (37.6 ps at SS,
+  against 32.2), since the ECO's clock slew sizing moved them again after the
+  trim; the skew over everything fell from 88.5 to 74.0 ps at SS.
+- The ECO gives each strip input of a lane a minimum delay at its hold budget
+  point at FF (commit ac5748c): the top's share of hold, -1.0 ps at FF before,
+  is +13.0 ps or more at every corner.
 
 Release 1.0 is commit 4b5f4be, signed off at neither level; its figures and
 exit reports are in [runs/top_release_build.rst](runs/top_release_build.rst).
@@ -72,35 +77,35 @@ Every miss is in [signoff/pending](signoff/pending) with its figure and cause.
 
 ## Targets and results
 
-Each figure is from the build of commit 470a477 (`signoff` with `--record` on
+Each figure is from the build of commit ac5748c (`signoff` with `--record` on
 that commit, our own checks on its build folder) unless the row says
 otherwise; the function checks ran on the current RTL. Slack is signoff's,
 after extraction, at every mode and corner.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, lane | 1176 ps, every mode and corner | setup +33.4 ps (func SS, `fill_data_q[35]` to `scan_out[2]`; +36.6 ps register to register, `read_swap` to `target_patch[187]`), hold +25.6 ps SS, +16.5 TT, +9.5 FF; output hold at FF +22.8 ps at 1 fF; shift +2137.4 / +9.5 ps | signoff, lane |
-| core clock, top | 1176 ps, every mode and corner | setup +114.9 ps (func SS, `out_ready` to a clock gate's enable); hold +22.5 ps SS, +16.5 TT, +10.0 FF in both modes; shift setup +2256.1 ps | signoff, top |
-| flat timing across both levels | no violation | setup +36.6 ps (func SS), +270.7 TT, +346.2 FF; hold +22.5 ps SS, +16.5 TT, +9.5 FF, the same in `shift` | `make flat-timing` |
-| lane budgets in four placements | each side within its budget | missed at FF, in both modes, by 1.0 ps on the top side's hold share of `u_lane1/cur_offset[9]` (flat hold there +35.3 ps, no violation); held everywhere else: top side setup +5.6 ps at SS, hold +7.9 SS, +2.7 TT; lane side setup +33.0 ps at SS, hold +12.6 ps at FF | `make boundary-timing` |
+| core clock, lane | 1176 ps, every mode and corner | setup +29.6 ps (func SS, register to register, `read_swap` to `target_patch[162]`; +47.3 ps from `fill_data_q[35]` to `scan_out[2]`), hold +15.2 ps SS, +12.2 TT, +9.5 FF; output hold at FF +20.3 ps at 1 fF; shift +2151.3 / +9.5 ps | signoff, lane |
+| core clock, top | 1176 ps, every mode and corner | setup +26.9 ps (func SS, `out_ready` to a clock gate's enable); hold +16.9 ps SS, +14.9 TT, +6.6 FF in both modes; shift setup +2320.9 ps | signoff, top |
+| flat timing across both levels | no violation | setup +15.6 ps (func SS), +218.6 TT, +327.4 FF; hold +15.2 ps SS, +12.2 TT, +6.6 FF, the same in `shift` | `make flat-timing` |
+| lane budgets in four placements | each side within its budget | missed at SS, in both modes, by 11.2 ps on the top side's setup share of `u_lane2/fill_data[97]` (flat setup slack of u_lane2's strip inputs +485.8 ps, no violation); held everywhere else: top side hold +13.0 ps SS, +16.3 TT, +14.9 FF (-1.0 ps at FF on the build of commit 470a477); lane side setup +41.4 ps at SS, hold +9.8 ps at FF | `make boundary-timing` ([record](runs/clock_trims_and_hold_budget.rst)) |
 | steady throughput | at least 485.5 Mpixel/s | 486.04 Mpixel/s | signoff bench, run `workload` |
 | whole-pass throughput | at least 484.0 Mpixel/s | 484.75 Mpixel/s | signoff bench, run `workload` |
-| lane cells | about 21,000 (ceiling 42,000) | 15,324 synthesized, 17,771 routed | signoff, lane |
-| top cells | about 13,500 (ceiling 27,000) | 13,838 synthesized, 17,453 routed | signoff, top |
+| lane cells | about 21,000 (ceiling 42,000) | 15,324 synthesized, 17,840 routed | signoff, lane |
+| top cells | about 13,500 (ceiling 27,000) | 13,838 synthesized, 17,259 routed | signoff, top |
 | lane start utilization | 53% | 31.2% (missed) | `make physical-targets`, lane floorplan trials |
 | die area | lane at most 13,000 um2, top at most 82,100 um2 | lane 15,837, top 87,165 (missed) | signoff goals |
 | lane outline | 1.4:1, about 95 x 133 um | 101.3 x 156.3 um, 1.54:1 | signoff, lane |
 | die | about 205 x 370 um | 209.1 x 416.9 um | signoff, top |
-| tap spread | at most 15 ps | 5.8 ps SS, 2.4 TT, 4.1 FF | `make clock-targets` |
-| insertion delay | at most 595 ps | 538.1 ps SS, 407.7 TT, 334.4 FF | `make clock-targets` |
-| clock skew, flops and SRAMs | at most 100 ps | 88.5 ps SS, 68.5 TT, 58.3 FF. Budget parts at SS: SRAM lead at most 45.6 ps (50), tap spread 5.8 (15), each lane's registers 44.2 ps and the strip's trees 32.2 ps (30 each; over). On the build of commit c49cca4: 100.8 ps at SS, with leads up to 74.2 ps | `make clock-targets` ([record](runs/lane_sram_clock_tune.rst)) |
-| clock slew at register pins | at most 60 ps at TT | top: worst 48.7 ps; lane 20.9 ps | signoff clocks |
-| data slew | at most 320 ps | top: worst 227.3 ps at SS; lane 264.0 ps | signoff electrical |
-| hold buffers | under 10% of cell area | lane 5.2% (1,618 cells, 118.0 of 2,267.5 um2), top 7.1% (1,930 cells, 196.9 of 2,766.6 um2) | `make physical-targets` |
-| SLVT share | at most 25% of cells | lane 8.5%, top 4.4% | `make physical-targets` |
-| idle standard-cell power | at most 15% of full load | 4.8% (1.257 of 26.411 mW at TT) | `make idle-power` |
-| static IR drop | 0.5% lane, 2.0% top, 2.5% together | lane 0.36% VDD, 0.28% VSS; top 4.70% VDD, 4.70% VSS by signoff (open, `tool:`); top 0.76% VDD, 1.71% VSS with the lanes' current along their straps, 1.11% and 2.07% with the lane | signoff ir, `make ir-sum` ([record](runs/top_ir_spread.rst)) |
-| lane Liberty against the lane | within 5 ps or 3% | all 938 arcs within at each corner; worst -6.58 ps at SS (`win_offset[1]`), -4.86 TT, -3.96 FF | `make liberty-check` |
+| tap spread | at most 15 ps | 6.8 ps SS, 2.3 TT, 5.5 FF | `make clock-targets` |
+| insertion delay | at most 595 ps | 522.1 ps SS, 398.4 TT, 328.2 FF | `make clock-targets` |
+| clock skew, flops and SRAMs | at most 100 ps | 74.0 ps SS, 60.6 TT, 53.2 FF; flops alone 36.5 ps at SS. Budget parts at SS: SRAM lead at most 48.4 ps (50), tap spread 6.8 (15), each lane's registers 14.0 ps (30; 22.9 TT, 27.8 FF), the strip's trees 37.6 ps (30; over; 28.5 TT, 26.5 FF). On the build of commit 470a477: 88.5 ps at SS, lanes 44.2 ps, strip 32.2 ps | `make clock-targets` ([record](runs/clock_trims_and_hold_budget.rst)) |
+| clock slew at register pins | at most 60 ps at TT | top: worst 45.3 ps; lane 20.9 ps | signoff clocks |
+| data slew | at most 320 ps | top: worst 214.9 ps at SS; lane 264.0 ps (both signoff). At the lanes' input pins, which signoff reads through views with no limit: 102 pins over 320 ps at SS, up to 636.6 ps (a probe; missed) | signoff electrical, [record](runs/clock_trims_and_hold_budget.rst) |
+| hold buffers | under 10% of cell area | lane 5.4% (1,686 cells, 122.9 of 2,272.6 um2), top 6.7% (1,803 cells, 183.8 of 2,745.9 um2) | `make physical-targets` |
+| SLVT share | at most 25% of cells | lane 8.7%, top 5.4% | `make physical-targets` |
+| idle standard-cell power | at most 15% of full load | 5.0% (1.328 of 26.696 mW at TT) | `make idle-power` |
+| static IR drop | 0.5% lane, 2.0% top, 2.5% together | lane 0.35% VDD, 0.30% VSS; top 4.70% VDD, 4.71% VSS by signoff (open, `tool:`); top 0.76% VDD, 1.71% VSS with the lanes' current along their straps, 1.10% and 2.06% with the lane | signoff ir, `make ir-sum` ([record](runs/top_ir_spread.rst)) |
+| lane Liberty against the lane | within 5 ps or 3% | all 938 arcs within at each corner; worst -6.57 ps at SS (`win_offset[1]`), -4.86 TT, -3.96 FF | `make liberty-check` |
 | hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels, with a manifest | 67 files; both LEFs match their GDS; the lane Liberty matches the committed views and the lane's own timing at every corner | `make handoff` |
 | scan shift | every chain | 3 lane chains of 632, 3 top chains of 1,280 and 84 on `clk_reg`, all pass | `make scan-sim` |
 | four-state | no X or Z on outputs after reset | pass on the current RTL | `make four-state` |
@@ -119,34 +124,48 @@ no violations, with GDS, LEF, Liberty at SS, TT and FF, netlist and SPEF; the
 lane signed off but for its die area, its views written from its extracted
 parasitics and matching the lane's own timing at every corner; the lane's
 outputs repaired for hold at the load that the top gives them; the lane's
-clock slew, data slew, hold buffers, SLVT share and IR drop. At the top: the
+clock slew, data slew, hold buffers, SLVT share and IR drop; the lane's
+registers within the skew budget's 30 ps at every corner, by a flavour trim
+on the extracted wires. At the top: the
 scripted H-tree with two trim passes after routing, which bring the tap
 spread within 15 ps at every corner; timing in every mode and corner, flat
 and in signoff; clock slew at TT and data slew; the clock skew over every
 flop and SRAM at SS, TT and FF, with each SRAM's lead within 50 ps; hold
 buffers under 10%; insertion delay, SLVT
 share, idle power, our IR sum and the four-state run; the lane budgets on the
-setup side in all four placements, both modes and every corner.
+hold side in all four placements, both modes and every corner, by a minimum
+delay at each strip input's hold budget point in the ECO.
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
-- The top's static IR drop by `signoff`, 4.70% VDD, 4.70% VSS, where the check
+- The top's static IR drop by `signoff`, 4.70% VDD, 4.71% VSS, where the check
   takes each lane's 45.8 mW at one node although the lane's abstract shows
   all its straps; a `tool:` row, tried again on this build. Our own check
   spreads the current along the straps: 0.76% VDD and 1.71% VSS at the top,
-  2.07% with the lane against 2.5%
+  2.06% with the lane against 2.5%
   ([runs/top_ir_spread.rst](runs/top_ir_spread.rst)). In a top run started
   before the lane's run had written its report, the same check took each lane
   at 0 W and passed at 0.59%; the figures here are from a run after the
   lane's.
-- The top's share of the hold budget on `u_lane1/cur_offset[9]` at FF: 1.0 ps
-  short (top side -1.0 ps; flat hold slack +35.3 ps, so no path fails). The
-  ECO gives each strip input a maximum delay at its budget point but no
-  minimum, so the top's hold repair works to the lane's Liberty hold
-  constraint, which the lane's own margin makes looser than the budget's
-  split; on the build of commit c49cca4 the same side held at +6.6 ps by
-  chance. The fix, a minimum delay at the hold budget point in the ECO, was
-  not made or built this time.
+- The top's share of the setup budget on `u_lane2/fill_data[97]` at SS, in
+  both modes: 11.2 ps short (flat timing has no violation). The ECO held the
+  pin's arrival 33.9 ps inside its budget point, but a `BUFx3` drives the pin
+  with a slew of 418.4 ps, and the lane's wire to its first cell then takes
+  longer than the lane's own timing allows for its assumed `BUFx4` driver.
+- The slew at the lanes' input pins: 102 pins over the kit's 320 ps at SS, up
+  to 636.6 ps on `u_lane2/fill_data[24]` (524.7 ps on the build of commit
+  470a477). `signoff` reads the lanes through their Liberty views, which give
+  input pins no limit, so its slew check passes at both levels; our checks
+  and the top's repairs did not see them either. Sizing the drivers up left
+  95 pins over, since the slew is the long wires'. A 320 ps limit on the top
+  design in its SDC makes the check see every pin; a trial build with it
+  stopped in global route's repair on a router fault (GRT-0183) that this
+  session did not resolve, so the limit is not on the main line
+  ([record](runs/clock_trims_and_hold_budget.rst)).
+- The strip's trees spread over 37.6 ps at SS against their 30 ps part of the
+  skew budget (28.5 TT, 26.5 FF); the skew as a whole meets at 74.0 ps. The
+  top's trim closed them to 26.0 ps on late arrivals, and the first ECO's
+  clock slew sizing (29 drivers) moved them again.
 - The lane's 53% start, its 1.4:1 lying outline and both die-area goals. The
   standing block reaches about 45% and does not route
   ([runs/lane_floorplan_trial.rst](runs/lane_floorplan_trial.rst)), and two
@@ -158,29 +177,29 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   (one of them equivalent), each with its reason in
   [tb/README.rst](tb/README.rst).
 
-Weaknesses found, not misses: the lane's setup slack is +33.4 ps at SS (an
-output to `scan_out[2]`; +36.6 ps on the `read_swap` fan-out); hold at FF
-ends at +9.5 ps in the lane and in flat timing and +10.0 ps at the top, at or
-under the flow's 10 ps margin; the top's first ECO pass stopped its hold
-repair after 4 buffers (RSZ-0064; it last read +8.2 ps at a scan input of the
-field write data), and the second pass mended what was left. Two parts of
-the skew budget stay over their 30 ps: each lane's registers spread over
-44.2 ps at SS (40.4 TT, 38.9 FF) and the strip's trees over 32.2 ps at SS;
-the skew meets since the SRAMs' lead is shortened to 35 ps, as the budget
-allows. The lane's SRAM clock sizing measures each lead against the lane's
-own registers, where the flat check also counts the top's registers behind
-the lane's inputs (within 1.3 ps for the window SRAMs and 5.2 ps for the
-reference SRAM on the lane of commit c49cca4). On the build of commit c49cca4
-the top's hold repair at global route put delay cells ahead of a fork where
-one strip register feeds all four lanes (a 114 ps cell on `fill_data[45]`);
-the budget hold in the ECO mends the setup side after the fact, but the
-global route's repair does not see the budget, and this build was not
-searched for such cells. The ECO's budget point is the lane's latency alone
-less a 15 ps margin, where the boundary check takes the flat tree's; on the
-build of commit 64a87cf the two lay 12.9 ps apart. A routed stage can stop on
-a pin without access and run again: the top's second ECO pass did so twice
-on the lane of commit 87615b2, and the lane's hold ECO once in this build
-(`u_reference.held_beat[0]`, a scan input).
+Weaknesses found, not misses: the top's setup slack is +26.9 ps at SS (from
+`out_ready` to a clock gate's enable; +114.9 ps on the build before) and
+flat setup +15.6 ps; hold at FF ends at +9.5 ps in the lane and +6.6 ps at
+the top and in flat timing, under the flow's 10 ps margin; the top's first
+ECO pass stopped its hold repair after 2 buffers (RSZ-0064; it last read
+-18.0 ps at a scan input of `u_field.u_neighbour.word[176]`), and the second
+pass mended what was left. The lane's trim slowed its early groups, so its
+latency at SS went from 238.4 to 248.2 ps and its ECO added 102 hold
+buffers, against 34. The lane's SRAM clock sizing measures each lead against
+the lane's own registers, where the flat check also counts the top's
+registers behind the lane's inputs (within 1.3 ps for the window SRAMs and
+5.2 ps for the reference SRAM on the lane of commit c49cca4). On the build of
+commit c49cca4 the top's hold repair at global route put delay cells ahead of
+a fork where one strip register feeds all four lanes (a 114 ps cell on
+`fill_data[45]`); the budget hold in the ECO mends the setup side after the
+fact, but the global route's repair does not see the budget, and this build
+was not searched for such cells. The ECO's setup budget point is the lane's
+latency alone less a 15 ps margin, where the boundary check takes the flat
+tree's; on this build the two lay 0.9 ps apart for `u_lane2`, and the ECO's
+hold budget point lay 7.9 ps after the check's at FF on the build of commit
+470a477. A routed stage can stop on a pin without access and run again: the
+lane's hold ECO did so once in this build (`u_reference.held_beat[0]`, a scan
+input) and the top's first ECO pass once (`ctl_row[16]`).
 
 ## RTL freeze
 

@@ -104,6 +104,7 @@ top, ac5748c build        global       103.1            0.0                2.3  
 top, ac5748c build        detailed     203.0            0.0                -55.0            2723  17,029  `clock_trims_and_hold_budget`_
 top, ac5748c build        final        37.3             0.0                2.6              2746  17,259  `clock_trims_and_hold_budget`_
 top, design slew limit    global       stopped                                                            `clock_trims_and_hold_budget`_
+top, slew limit, repairs  global       110.8            0.0                2.2    0         2751  17,204  `clock_trims_and_hold_budget`_
 ========================  ===========  ===============  =================  =====  ========  ====  ======  ========================
 
 From the routed rows on, slack is with propagated clocks; the extracted row

@@ -174,7 +174,38 @@ its ``repair_design`` ended on GRT-0183 (heap underflow during 3D maze
 routing) on ``_05605_``, a plain two-pin net from an ``AND4x1`` to a
 ``NAND2x1`` with no non-default rule, before its first repair. Setup read
 +69.4 ps and hold -17.5 ps at the end of that stage's first route, with no
-overflow. The cause was not found in this session, and the line is not on the
-main line; the miss stands in ``signoff/pending`` (``pme_top_lane_pin_slew``).
+overflow. The same stage was then run again on that clock stage with two
+changes to its repairs, each as a trial:
+
+=====================================  =========================================
+global route's repairs                 result
+=====================================  =========================================
+``repair_design`` on placement         the repair passed (350 slew violations
+parasitics, before the incremental     found, 513 buffers in 266 nets, 104 cells
+route starts                           resized); the legalization after it then
+                                       crashed (signal 11 in the global router's
+                                       callback for a dirty net, whose new nets
+                                       it had not seen)
+the same, inside the incremental       that repair, its reroute and the timing
+route                                  repairs passed (1,193 hold buffers); the
+                                       second ``repair_design``, after hold
+                                       repair on global-route parasitics, ended
+                                       on GRT-0183 on ``_05605_`` again
+=====================================  =========================================
+
+A third trial ran both ``repair_design`` calls of the stage on placement
+parasitics inside an incremental route. The stage passed in 517 s: setup
++110.8 ps, hold +2.2 ps, no overflow, 17,204 cells and 2,751.3 um2 (the
+build of commit ac5748c: +103.1 ps, +2.3 ps, 17,029 cells, 2,722.6 um2),
+with 1,193 hold buffers against 1,175. On its global-route parasitics at SS
+a session read no slew over its limit, and 180.2 ps at worst on a lane pin
+(``u_lane1/fill_data[108]``). It was judged at global route only: going on
+means a new lane and top from global route, since the stage's script is
+shared, and that was not begun.
+
+So the router fault comes with ``repair_design`` on global-route parasitics
+in this design, and repairs on placement parasitics inside an incremental
+route get past it. Neither the limit nor that change is on the main line,
+and the miss stands in ``signoff/pending`` (``pme_top_lane_pin_slew``).
 
 .. _lane_sram_clock_tune: lane_sram_clock_tune.rst

@@ -158,9 +158,11 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   input pins no limit, so its slew check passes at both levels; our checks
   and the top's repairs did not see them either. Sizing the drivers up left
   95 pins over, since the slew is the long wires'. A 320 ps limit on the top
-  design in its SDC makes the check see every pin; a trial build with it
-  stopped in global route's repair on a router fault (GRT-0183) that this
-  session did not resolve, so the limit is not on the main line
+  design in its SDC makes the check see every pin. A trial build with it
+  stopped in global route's repair on a router fault (GRT-0183); with the
+  repairs of that stage on placement parasitics inside an incremental route
+  it passed global route with no slew over the limit on its parasitics, but
+  was not built further, so neither change is on the main line
   ([record](runs/clock_trims_and_hold_budget.rst)).
 - The strip's trees spread over 37.6 ps at SS against their 30 ps part of the
   skew budget (28.5 TT, 26.5 FF); the skew as a whole meets at 74.0 ps. The

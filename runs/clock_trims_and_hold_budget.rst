@@ -206,6 +206,8 @@ shared, and that was not begun.
 So the router fault comes with ``repair_design`` on global-route parasitics
 in this design, and repairs on placement parasitics inside an incremental
 route get past it. Neither the limit nor that change is on the main line,
-and the miss stands in ``signoff/pending`` (``pme_top_lane_pin_slew``).
+and the miss stands in ``signoff/pending`` (``pme_top_lane_pin_slew``). The
+third trial's changes, to the SDC and to global route, are in
+``top_slew_limit_trial.diff``, made against commit ac5748c.
 
 .. _lane_sram_clock_tune: lane_sram_clock_tune.rst

@@ -17,6 +17,14 @@ if {$pme::clock_driver} {
 }
 set_load $pme::port_load [all_outputs]
 
+# Data slew: the kit's cells carry a 320 ps limit on every pin, but a lane's Liberty view gives
+# its input pins none, so no repair and no slew check saw the slew that the top delivers
+# there. On the build of commit ac5748c the top drove lane inputs with up to 636.6 ps at SS
+# (u_lane2/fill_data[24]), 102 pins over 320 ps, and u_lane2's fill_data[97] missed its
+# budget by 11.2 ps. A limit on the design holds every pin to the same 320 ps, the lanes'
+# pins too; it is no tighter than the kit's on any other pin.
+set_max_transition 320 [current_design]
+
 # Port budgets count from the mean clock arrival at the top's registers
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]

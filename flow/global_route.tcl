@@ -41,20 +41,42 @@ if {[info exists sram_route_lead]} {
   puts [join $lines "\n"]
 }
 
-# Repairs move cells, so each is followed by legalization and a reroute of what moved
+# Repairs move cells, so each is followed by legalization and a reroute of what moved.
+# A level that sets route_repair_parasitics to placement runs repair_design on placement
+# parasitics, inside the incremental route: on the top with its 320 ps design slew limit,
+# repair_design on global-route parasitics stopped the router in both of its calls on
+# GRT-0183 (heap underflow in 3D maze routing, on the plain two-pin net _05605_), and on
+# placement parasitics outside the incremental route the detailed placement after it
+# crashed (runs/clock_trims_and_hold_budget.rst). The lane repairs on global-route
+# parasitics, as its signed-off builds did.
 set cap_margin [expr {[info exists route_cap_margin] ? $route_cap_margin : 0}]
-repair_design -slew_margin $route_slew_margin -cap_margin $cap_margin
-global_route {*}$::route_flags -start_incremental
+set repair_on_placement [expr {[info exists route_repair_parasitics] && $route_repair_parasitics eq "placement"}]
+if {$repair_on_placement} {
+  estimate_parasitics -placement
+  global_route {*}$::route_flags -start_incremental
+  repair_design -slew_margin $route_slew_margin -cap_margin $cap_margin
+} else {
+  repair_design -slew_margin $route_slew_margin -cap_margin $cap_margin
+  global_route {*}$::route_flags -start_incremental
+}
 detailed_placement
 global_route {*}$::route_flags -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/8_groute.repair_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_setup_margin -verbose
 repair_hold $hold_margin
-if {[info exists route_repair_after_hold] && $route_repair_after_hold} {
-  repair_design -slew_margin $route_slew_margin -cap_margin $cap_margin
+if {$repair_on_placement} {
+  global_route {*}$::route_flags -start_incremental
+  if {[info exists route_repair_after_hold] && $route_repair_after_hold} {
+    estimate_parasitics -placement
+    repair_design -slew_margin $route_slew_margin -cap_margin $cap_margin
+  }
+} else {
+  if {[info exists route_repair_after_hold] && $route_repair_after_hold} {
+    repair_design -slew_margin $route_slew_margin -cap_margin $cap_margin
+  }
+  global_route {*}$::route_flags -start_incremental
 }
-global_route {*}$::route_flags -start_incremental
 detailed_placement
 global_route {*}$::route_flags -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/8_groute.repair_timing.rpt
 

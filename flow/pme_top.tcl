@@ -65,3 +65,7 @@ set route_setup_margin 15.0
 # Hold buffers on long nets (an input port's, 72 fF on a BUFx2) broke the slew limit
 # after the first repair, so repair_design runs again after hold repair
 set route_repair_after_hold 1
+# Both repair_design calls of global route run on placement parasitics (see
+# flow/global_route.tcl): with the design slew limit of the top's SDC, on global-route
+# parasitics they stopped the router on GRT-0183
+set route_repair_parasitics placement

@@ -241,7 +241,7 @@ $(TOP)/9_route.odb: $(TOP)/8_groute.odb flow/detail_route.tcl
 # from the database, so it runs in a session of its own after each stage that changes
 # wires or cells. The second trim changes flavours only, so no wire moves after the
 # arrivals it was measured on.
-TOP_EXTRACTS := $(foreach stage,9_route 10_trim 11_trim 12_eco,$(TOP)/$(stage).spef)
+TOP_EXTRACTS := $(foreach stage,9_route 10_trim 11_trim 12_eco 13_trim,$(TOP)/$(stage).spef)
 $(TOP_EXTRACTS): export EXTRACT_STAGE = $(basename $(notdir $@))
 $(TOP_EXTRACTS): $(TOP)/%.spef: $(TOP)/%.odb flow/extract.tcl
 	$(call openroad,pme_top,extract)
@@ -270,18 +270,29 @@ $(TOP)/12_eco.odb: $(TOP)/11_trim.odb $(TOP)/11_trim.spef flow/eco.tcl flow/rout
 	$(call openroad_retry,pme_top,eco)
 	@mv $(TOP)/logs/eco.log $(TOP)/logs/eco_12.log
 
-# The first ECO sizes clock drivers for slew, and its reroute moves their arrivals after
-# its hold repair was measured (-13.7 ps at FF once extracted). A second pass, on the new
-# wires and with every clock cell left as it is, repairs what that left.
-$(TOP)/13_hold.odb: export ECO_SOURCE = 12_eco
-$(TOP)/13_hold.odb: export ECO_STAGE = 13_hold
-$(TOP)/13_hold.odb: export ECO_CLOCK_SIZING = 0
-$(TOP)/13_hold.odb: $(TOP)/12_eco.odb $(TOP)/12_eco.spef flow/eco.tcl flow/route_access.tcl flow/clock_report.tcl $(LANE)/reports/clock_latency.txt
-	$(call openroad_retry,pme_top,eco)
-	@mv $(TOP)/logs/eco.log $(TOP)/logs/eco_13.log
+# The first ECO sizes clock drivers for slew, which moves their groups after the trims had
+# placed them (on the top of commit ac5748c the strip's registers went from 26.0 to 37.6 ps
+# of spread against their taps). A third trim, of flavours only, sets the groups again on
+# the ECO's wires and extraction, before the last hold repair is measured.
+$(TOP)/13_trim.odb: export TRIM_SOURCE = 12_eco
+$(TOP)/13_trim.odb: export TRIM_STAGE = 13_trim
+$(TOP)/13_trim.odb: export TRIM_SIZES = 0
+$(TOP)/13_trim.odb: $(TOP)/12_eco.odb $(TOP)/12_eco.spef flow/clock_trim.tcl flow/route_access.tcl
+	$(call openroad_retry,pme_top,clock_trim)
+	@mv $(TOP)/logs/clock_trim.log $(TOP)/logs/clock_trim_13.log
 
-$(TOP)/final.odb: export FINAL_SOURCE = 13_hold
-$(TOP)/final.odb: $(TOP)/13_hold.odb flow/final.tcl
+# The first ECO's clock sizing and reroute also move arrivals after its hold repair was
+# measured (-13.7 ps at FF once extracted). A second pass, on the new wires and with every
+# clock cell left as it is, repairs what that left.
+$(TOP)/14_hold.odb: export ECO_SOURCE = 13_trim
+$(TOP)/14_hold.odb: export ECO_STAGE = 14_hold
+$(TOP)/14_hold.odb: export ECO_CLOCK_SIZING = 0
+$(TOP)/14_hold.odb: $(TOP)/13_trim.odb $(TOP)/13_trim.spef flow/eco.tcl flow/route_access.tcl flow/clock_report.tcl $(LANE)/reports/clock_latency.txt
+	$(call openroad_retry,pme_top,eco)
+	@mv $(TOP)/logs/eco.log $(TOP)/logs/eco_14.log
+
+$(TOP)/final.odb: export FINAL_SOURCE = 14_hold
+$(TOP)/final.odb: $(TOP)/14_hold.odb flow/final.tcl
 	$(call openroad,pme_top,final)
 
 $(TOP)/final.gds: $(TOP)/final.odb $(LANE)/final.gds $(LANE)/views/pme_lane.lef

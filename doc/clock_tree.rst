@@ -312,24 +312,34 @@ Trim after routing
 Routing moves the leaves apart again (34.7 ps of leaf spread at SS on the
 routed top of commit 139a2a6, against 15 ps allowed). ``flow/clock_trim.tcl``
 reads the routed top with its extracted parasitics at SS, TT and FF and makes
-the late parts faster. Below the taps, each clock cell all of whose registers
-lie more than 25 ps after the earliest local insertion (a register's arrival
-less its tap's) takes one step faster a round, the highest cells first, and
-each cell all of whose registers lie more than 25 ps before the latest takes
-one flavour slower, where that raises the earliest of them and puts none past
-the latest, so the insertion delay stays. With faster steps alone the strip's
+the late parts faster. Below the taps, each clock cell any of whose registers
+lies more than 25 ps after the earliest local insertion (a register's arrival
+less its tap's) takes one step faster a round, the highest cells first, where
+that lowers the latest of them and puts none before the earliest, and each
+cell any of whose registers lies more than 25 ps before the latest takes one
+flavour slower, where that raises the earliest of them and puts none past
+the latest, so the insertion delay stays, and where every load of the cell
+keeps its clock slew within the ECO's 60 ps at SS. On the top of commit
+ac5748c, which had no such guard, the slower steps took 25 ICGx2 gates from
+LVT to RVT, their clock pins went over 60 ps at SS, and the first ECO sized
+them up a size, which moved their groups again. With faster steps alone the strip's
 registers on the top of commit 470a477 still spread over 32.2 ps against
 their taps at SS in the flat tree, against the skew budget's 30 ps; a probe of
 the first pass with both directions on that top's routed database took the
 local insertion spread from 58.4 to 21.7 ps, against 33.8 ps with faster steps
-alone. Early H-tree branches are never slowed. On the H-tree, each leaf's path takes steps while the summed squared
+alone. Those steps were first taken only by cells all of whose registers lay
+past the goal: on the first ECO's database of the top of commit ac5748c, a
+probe pass that way left the spread at 39.0 ps, as the latest group hung on
+an SLVT leaf buffer under an RVT branch buffer that also fed early registers,
+and a pass with the present rule took it to 24.6 ps. Neither step can widen
+the spread. Early H-tree branches are never slowed. On the H-tree, each leaf's path takes steps while the summed squared
 lateness of the leaves behind the earliest leaf, over the three corners,
 falls. A step is the next faster flavour of the same cell (RVT to LVT to SLVT,
 with the same footprint and wires) or the next size up. Cells that grew are
 legalized with the rest held, and their nets are routed again.
 
-The trim runs twice between detailed routing and the timing ECO, each pass on
-its own extraction:
+The trim runs twice between detailed routing and the timing ECO, and once
+between the two ECO passes, each pass on its own extraction:
 
 ==============  =================  ===========================================
 stage           reads              does
@@ -339,14 +349,19 @@ stage           reads              does
                                    no wire moves after the measurement
 ``12_eco``      ``11_trim``        clock slew, data slew, setup and hold
                                    repair
-``13_hold``     ``12_eco``         data slew, setup and hold repair with
+``13_trim``     ``12_eco``         flavours only, on the groups that the
+                                   ECO's clock sizing moved
+``14_hold``     ``13_trim``        data slew, setup and hold repair with
                                    every clock cell left as it is
                                    (``ECO_CLOCK_SIZING=0``)
 ==============  =================  ===========================================
 
 The first ECO sizes clock drivers for slew, and its reroute moves those
-drivers' arrivals after its hold repair was measured; the second pass
-repairs hold on the new wires and extraction. Each ECO reads the extracted
+drivers' arrivals after its hold repair was measured. On the top of commit
+ac5748c this took the strip's registers from 26.0 ps of spread against their
+taps after the trims to 37.6 ps at SS in the flat clock check, so the third
+trim sets the groups again on the ECO's wires before the second ECO pass
+repairs hold on them. Each ECO reads the extracted
 SPEF before the constraints and again after them, as sign-off does, since
 the port budgets take their reference pin from the clock arrivals when the
 SDC is read. ``repair_design`` times the nets that it checks without the

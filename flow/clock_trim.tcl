@@ -248,17 +248,39 @@ foreach corner $corner_names {
 }
 set start_local [spread [dict values [local_insertions]]]
 
-# Below the taps. Local insertion is a register's arrival less its tap's. Each clock cell all
-# of whose registers lie over the earliest local insertion plus the goal takes one step
+# Below the taps. Local insertion is a register's arrival less its tap's. Each clock cell any
+# of whose registers lies over the earliest local insertion plus the goal takes one step
 # faster a round, the highest cells first, if that lowers the latest of them and leaves none
 # under the earliest. Only the flavour changes here, so the local trees keep their wires: on
 # the first routed top, sizes below the taps bought 2 ps more (83.0 against 85.0 ps of local
-# spread) for some 150 rerouted nets. Each cell all of whose registers lie under the latest
+# spread) for some 150 rerouted nets. Each cell any of whose registers lies under the latest
 # local insertion less the goal takes one flavour slower, if that raises the earliest of them
 # and puts none over the latest: the latest register, and the insertion delay with it, stay
-# where they are. With faster steps alone, the strip's registers on the top of commit
-# 470a477 still spread over 32.2 ps against their taps at SS in the flat tree, against the
-# 30 ps of the skew budget.
+# where they are. Neither step can widen the spread. With faster steps alone, the strip's
+# registers on the top of commit 470a477 still spread over 32.2 ps against their taps at SS
+# in the flat tree, against the 30 ps of the skew budget. A step was first taken only by a
+# cell all of whose registers lay past the goal; on the ECO database of the top of commit
+# ac5748c that left the spread at 39.0 ps, since the latest group hung on an SLVT leaf
+# buffer under an RVT branch buffer that also fed early registers. With any register past
+# the goal, a probe pass there took it to 24.6 ps.
+# A slower flavour drives its load more weakly. On the top of commit ac5748c the early
+# groups' ICGx2 gates went from LVT to RVT, their clock pins went over the 60 ps clock slew
+# limit at SS, and the first ECO sized them up a size, which moved their groups again (the
+# strip's registers then spread over 37.6 ps against their taps, against 26.0 ps after the
+# trim). A slower step is therefore kept only while every load of the cell stays within
+# the limit that the ECO holds (flow/eco.tcl), at the slow corner, whose slew is largest.
+set clock_slew_limit 60.0
+proc output_slew {inst} {
+  set worst 0.0
+  foreach iterm [loads [output_net $inst]] {
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set slew [get_property [get_pins $name] slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
 proc slower {master} {
   global vt_ladder db
   if {![regexp {^([A-Za-z0-9]+)_ASAP7_75t_([A-Z]+)$} [$master getName] -> size vt]} {
@@ -288,7 +310,7 @@ for {set round 1} {$round <= $trim_rounds} {incr round} {
     set locals [cell_locals $name]
     set inst [$block findInst $name]
     set original [$inst getMaster]
-    if {[tcl::mathfunc::min {*}$locals] > $ceiling} {
+    if {[tcl::mathfunc::max {*}$locals] > $ceiling} {
       set best [list [tcl::mathfunc::max {*}$locals] $original]
       foreach master [faster $original 0] {
         swap $inst $master
@@ -301,14 +323,15 @@ for {set round 1} {$round <= $trim_rounds} {incr round} {
       if {[lindex $best 1] ne $original} {
         incr moved
       }
-    } elseif {[tcl::mathfunc::max {*}$locals] < $latest - $local_goal} {
+    } elseif {[tcl::mathfunc::min {*}$locals] < $latest - $local_goal} {
       set master [slower $original]
       if {$master eq "NULL"} {
         continue
       }
       swap $inst $master
       set trial [cell_locals $name]
-      if {[tcl::mathfunc::min {*}$trial] > [tcl::mathfunc::min {*}$locals] + 0.5 && [tcl::mathfunc::max {*}$trial] <= $latest} {
+      if {[tcl::mathfunc::min {*}$trial] > [tcl::mathfunc::min {*}$locals] + 0.5 && [tcl::mathfunc::max {*}$trial] <= $latest
+          && [output_slew $inst] <= $clock_slew_limit} {
         incr slowed
       } else {
         swap $inst $original

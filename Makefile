@@ -92,7 +92,7 @@ $(LANE)/7_groute.odb: $(LANE)/6_dplace.odb flow/route_trial.tcl
 $(LANE)/7_cts.odb: $(LANE)/6_dplace.odb flow/cts_lane.tcl flow/clock_balance.tcl
 	$(call openroad,pme_lane,cts_lane)
 
-$(LANE)/8_groute.odb: $(LANE)/7_cts.odb flow/global_route.tcl flow/sram_clock_tune.tcl
+$(LANE)/8_groute.odb: $(LANE)/7_cts.odb flow/global_route.tcl flow/lane_budgets.tcl flow/sram_clock_tune.tcl
 	$(call openroad,pme_lane,global_route)
 
 $(LANE)/9_route.odb: $(LANE)/8_groute.odb flow/detail_route.tcl
@@ -231,7 +231,7 @@ endef
 $(TOP)/reports/clock_tree_%.txt: $(TOP)/7_cts.odb flow/clock_report.tcl $(LANE)/views/pme_lane_%.lib
 	$(call clock_report,$*)
 
-$(TOP)/8_groute.odb: $(TOP)/7_cts.odb flow/global_route.tcl
+$(TOP)/8_groute.odb: $(TOP)/7_cts.odb flow/global_route.tcl flow/lane_budgets.tcl flow/clock_report.tcl $(LANE)/reports/clock_latency.txt $(TOP_SETTINGS)
 	$(call openroad,pme_top,global_route)
 
 $(TOP)/9_route.odb: $(TOP)/8_groute.odb flow/detail_route.tcl
@@ -266,7 +266,7 @@ $(TOP)/12_eco.odb: export ECO_STAGE = 12_eco
 # Set here too, since a target's variables reach its prerequisites: without it the first
 # pass took the second pass's ECO_CLOCK_SIZING = 0
 $(TOP)/12_eco.odb: export ECO_CLOCK_SIZING = 1
-$(TOP)/12_eco.odb: $(TOP)/11_trim.odb $(TOP)/11_trim.spef flow/eco.tcl flow/route_access.tcl flow/clock_report.tcl $(LANE)/reports/clock_latency.txt
+$(TOP)/12_eco.odb: $(TOP)/11_trim.odb $(TOP)/11_trim.spef flow/eco.tcl flow/lane_budgets.tcl flow/route_access.tcl flow/clock_report.tcl $(LANE)/reports/clock_latency.txt
 	$(call openroad_retry,pme_top,eco)
 	@mv $(TOP)/logs/eco.log $(TOP)/logs/eco_12.log
 
@@ -287,7 +287,7 @@ $(TOP)/13_trim.odb: $(TOP)/12_eco.odb $(TOP)/12_eco.spef flow/clock_trim.tcl flo
 $(TOP)/14_hold.odb: export ECO_SOURCE = 13_trim
 $(TOP)/14_hold.odb: export ECO_STAGE = 14_hold
 $(TOP)/14_hold.odb: export ECO_CLOCK_SIZING = 0
-$(TOP)/14_hold.odb: $(TOP)/13_trim.odb $(TOP)/13_trim.spef flow/eco.tcl flow/route_access.tcl flow/clock_report.tcl $(LANE)/reports/clock_latency.txt
+$(TOP)/14_hold.odb: $(TOP)/13_trim.odb $(TOP)/13_trim.spef flow/eco.tcl flow/lane_budgets.tcl flow/route_access.tcl flow/clock_report.tcl $(LANE)/reports/clock_latency.txt
 	$(call openroad_retry,pme_top,eco)
 	@mv $(TOP)/logs/eco.log $(TOP)/logs/eco_14.log
 

@@ -20,6 +20,14 @@ if {![regexp -line {^Total\s.*\s(\d+)\s*$} $log line overflow]} {
 estimate_parasitics -global_routing
 report_figures 8_groute_before_repair
 
+# The top holds each lane input to its budget here already, so that the repairs below
+# (and the final route's layer choice) see it; before, only the ECO set the budgets, and on
+# the top of commit 8dcc337 it found 94 lane inputs up to 141.9 ps past them on the routed
+# wires, which its repair could not rebuffer (RSZ-0075)
+set block [ord::get_db_block]
+set budget_tag "global route"
+source [file join [file dirname [info script]] lane_budgets.tcl]
+
 # A level with SRAMs clocked ahead of their registers sizes their clock buffers here, on the
 # parasitics of global route, before the repairs measure hold against them. A buffer that
 # grew is legalized and its nets routed again.
@@ -79,6 +87,23 @@ if {$repair_on_placement} {
 }
 detailed_placement
 global_route {*}$::route_flags -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/8_groute.repair_timing.rpt
+
+# The incremental router lays each net that the repairs made on the lowest layers with room,
+# whatever its length: on the top of commit 8dcc337 a 115 um net between two repeaters of
+# a lane input ran on M2 and the next one 97 um on M3, and u_lane2/fill_data[55] took
+# 267 ps from its register's inverter to the lane's pin at SS, against 105 ps for the
+# unbuffered net that the first, resistance-aware route laid on M4 to M7 on the build of
+# commit ac5748c. A probe route of every net from scratch on that stage's database laid
+# the first of those nets on M4. A level that sets route_final_full routes every net once
+# more from scratch here, with its own flags.
+if {[info exists route_final_full] && $route_final_full} {
+  utl::teeStringBegin
+  global_route {*}$::route_flags -allow_congestion -congestion_report_file $build_dir/reports/8_groute.final.rpt -verbose
+  set log [utl::teeStringEnd]
+  if {![regexp -line {^Total\s.*\s(\d+)\s*$} $log line overflow]} {
+    error "no usage table in the final global route report"
+  }
+}
 
 # The kit has no antenna diode cell, so violations are only reported here and
 # judged after the detailed route

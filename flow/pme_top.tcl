@@ -69,3 +69,6 @@ set route_repair_after_hold 1
 # flow/global_route.tcl): with the design slew limit of the top's SDC, on global-route
 # parasitics they stopped the router on GRT-0183
 set route_repair_parasitics placement
+# The repaired netlist is routed once more from scratch at the end of global route (see
+# flow/global_route.tcl), so that the repeaters' nets get the resistance-aware layers
+set route_final_full 1

@@ -207,7 +207,14 @@ foreach round {1 2} {
     break
   }
 }
-repair_timing -setup -setup_margin $eco_setup_margin -verbose
+# A new net that the repair buffers must be built from global routes, which this session
+# has only for the nets that it reroutes: on the top of commit 8dcc337 each rebuffering try
+# failed (RSZ-0075), and one stopped the stage (RSZ-0074, no route to one of the pins of
+# _00894_). The repair then runs again with sizing and the other moves that keep the nets.
+if {[catch {repair_timing -setup -setup_margin $eco_setup_margin -verbose} message]} {
+  puts "eco: setup repair stopped ($message); it runs again without buffering"
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -verbose
+}
 repair_hold $eco_hold_margin
 
 # repair_timing -hold can stop on an endpoint that it reads worse than the extraction does

@@ -241,7 +241,7 @@ $(TOP)/9_route.odb: $(TOP)/8_groute.odb flow/detail_route.tcl
 # from the database, so it runs in a session of its own after each stage that changes
 # wires or cells. The second trim changes flavours only, so no wire moves after the
 # arrivals it was measured on.
-TOP_EXTRACTS := $(foreach stage,9_route 10_trim 11_trim 12_eco 13_trim,$(TOP)/$(stage).spef)
+TOP_EXTRACTS := $(foreach stage,9_route 10_trim 11_trim 12_eco 13_trim 14_hold,$(TOP)/$(stage).spef)
 $(TOP_EXTRACTS): export EXTRACT_STAGE = $(basename $(notdir $@))
 $(TOP_EXTRACTS): $(TOP)/%.spef: $(TOP)/%.odb flow/extract.tcl
 	$(call openroad,pme_top,extract)
@@ -291,8 +291,15 @@ $(TOP)/14_hold.odb: $(TOP)/13_trim.odb $(TOP)/13_trim.spef flow/eco.tcl flow/lan
 	$(call openroad_retry,pme_top,eco)
 	@mv $(TOP)/logs/eco.log $(TOP)/logs/eco_14.log
 
-$(TOP)/final.odb: export FINAL_SOURCE = 14_hold
-$(TOP)/final.odb: $(TOP)/14_hold.odb flow/final.tcl
+# The ECO passes size only buffers and inverters for slew; a last stage sizes the driver of
+# any pin still over its limit on the extracted wires (flow/slew_fix.tcl)
+$(TOP)/15_slew.odb: export FIX_SOURCE = 14_hold
+$(TOP)/15_slew.odb: export FIX_STAGE = 15_slew
+$(TOP)/15_slew.odb: $(TOP)/14_hold.odb $(TOP)/14_hold.spef flow/slew_fix.tcl flow/route_access.tcl
+	$(call openroad_retry,pme_top,slew_fix)
+
+$(TOP)/final.odb: export FINAL_SOURCE = 15_slew
+$(TOP)/final.odb: $(TOP)/15_slew.odb flow/final.tcl
 	$(call openroad,pme_top,final)
 
 $(TOP)/final.gds: $(TOP)/final.odb $(LANE)/final.gds $(LANE)/views/pme_lane.lef

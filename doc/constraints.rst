@@ -73,6 +73,14 @@ Top ports
 All inputs are driven by a BUFx4_ASAP7_75t_R, clocks and resets included,
 and every output drives 5 fF. Every minimum delay is 0.
 
+The top's SDC also puts a 320 ps slew limit on the design
+(``set_max_transition 320 [current_design]``). The kit's cells carry that
+limit on their own pins, but a lane's Liberty view gives its input pins none,
+so without it no repair and no slew check of the top held the lanes' inputs:
+on the build of commit ac5748c the top drove 102 of them over 320 ps at SS,
+up to 636.6 ps (run record "Register clock trims and the lane inputs' hold
+budget"). The limit is no tighter than the kit's on any other pin.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 14 23 23
@@ -432,7 +440,8 @@ no timed pin or a lane that is not placed stops the run.
 
 The top's own flow times a lane pin against the lane's Liberty setup, which
 leaves hundreds of ps at the strip inputs, so its repairs would not hold the
-top's side of the budget. ``flow/eco.tcl`` therefore gives each strip input
+top's side of the budget. ``flow/lane_budgets.tcl``, which the top's global
+route (before its repairs) and each ECO pass source, therefore gives each strip input
 of a lane (``rst``, ``ctl_*``, ``fill_*``, ``cur_offset*``, ``nbr_offset*``) a
 ``set_max_delay`` that puts its required time at the budget point as the ECO
 can see it: the capture clock's early arrival at the lane's ``clk`` pin at SS,
@@ -470,5 +479,10 @@ lane's first clock load; the hold repair's 10 ps margin comes on top. All
 pins are read before any exception is set, since each one makes the next
 query time the block again.
 
-These constraints live only in the ECO's session and tighten the clock's own
-requirement; they relax nothing, and sign-off never reads them.
+These constraints live only in the sessions of global route and the ECO and
+tighten the clock's own requirement; they relax nothing, and sign-off never
+reads them. Global route sets them since the build of commit d13ee67: before,
+only the ECO did, and on the build of commit 8dcc337 it found 94 lane inputs
+up to 141.9 ps past them on the routed wires, which it could not rebuffer
+(run record "Top: slew limit at the lanes' inputs, lane budgets at global
+route, third clock trim").

@@ -37,6 +37,17 @@ proc violators {} {
   return $pins
 }
 
+# The flow's dont-use cells are never chosen
+proc usable {master} {
+  global dont_use_cells
+  foreach pattern $dont_use_cells {
+    if {[string match $pattern [$master getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc larger_cell {master} {
   global db
   if {![regexp {^(.+?)x([0-9p]+[A-Za-z]*)_(ASAP7_75t_[A-Z]+)$} [$master getName] all base drive suffix]} {
@@ -46,7 +57,7 @@ proc larger_cell {master} {
   foreach lib [$db getLibs] {
     foreach candidate [$lib getMasters] {
       if {[regexp "^[string map {. \\.} $base]x(\[0-9p\]+\[A-Za-z\]*)_${suffix}$" [$candidate getName]]
-          && [$candidate getWidth] > [$master getWidth]} {
+          && [$candidate getWidth] > [$master getWidth] && [usable $candidate]} {
         lappend sizes $candidate
       }
     }

@@ -345,25 +345,28 @@ in a copy of the lane's LEF and checked against the routed lane's GDS::
 Items not signed off
 --------------------
 
-These items stand open. The figures are from the build of commit ac5748c
+These items stand open. The figures are from the build of commit ad2cdc4
 and our own checks on it (lane and top), and from the lane's floorplan
 trials. The top's ``signoff`` run is open on the static drop, the lane's
 open verdict and the die area; its setup, hold, clock slew and data slew
-pass in both modes at every corner. The lane's run is open only on its die
-area. The lane's Liberty views now match the lane's own timing at every
-corner (run record "Lane pins four tracks apart"), and the lane budgets
-hold in all four placements, on the hold side too since the ECO gives each
-strip input a minimum delay at its hold budget point, but for the top's
-share of setup on ``u_lane2/fill_data[97]`` at SS, 11.2 ps short with no
-flat violation. Its cause is the slew at the lanes' input pins, which no
-check sees: the top drives 102 of them over the kit's 320 ps at SS, up to
-636.6 ps, since the lane's Liberty views give input pins no limit (run
-record "Register clock trims and the lane inputs' hold budget"). A user who
-integrates the lane should hold its input pins to 320 ps. The clock skew over
-every flop and SRAM meets at every corner, 74.0 ps at SS, and each lane's
-registers spread over 14.0 ps there, since the lane trims its clock cells by
-flavour on the routed wires; the strip's trees spread over 37.6 ps, over
-their 30 ps part of the budget. The lane outline stays standing at 101.3 x 156.3 um.
+pass in both modes at every corner, and its data slew check now holds the
+lanes' input pins too, since the top's SDC puts a 320 ps limit on the design
+(none over; 267.5 ps at worst by a probe, against up to 636.6 ps before). A
+user who integrates the lane should hold its input pins to 320 ps, as the
+lane's views give them no limit. The lane's run is open only on its die
+area. The lane's Liberty views match the lane's own timing at every corner
+(run record "Lane pins four tracks apart"). The lane budgets hold on the
+hold side in all four placements and every corner, and on the setup side
+but for six strip inputs of the east lanes at SS, up to 31.7 ps short on
+``u_lane2/fill_data[54]`` with no flat violation: the repeaters that the
+slew limit puts on the fill data's nets, which fork from registers by the
+west edge to all four lanes, run on the lowest layers (run record "Top: slew
+limit at the lanes' inputs, lane budgets at global route, third clock
+trim"). The clock skew over every flop and SRAM meets at every corner, 74.9
+ps at SS; each lane's registers spread over 14.0 ps there and the strip's
+trees over 25.8 ps, within their 30 ps; the top's field SRAMs lead their
+registers by up to 55.2 ps at SS, over their 50 ps. The lane outline stays
+standing at 101.3 x 156.3 um.
 
 .. list-table::
    :header-rows: 1
@@ -401,17 +404,13 @@ their 30 ps part of the budget. The lane outline stays standing at 101.3 x 156.3
      - under the window block, because the lane stands
      - beside it in the macro row
    * - top's share of the lane input budget, setup
-     - -11.2 ps at SS on ``u_lane2/fill_data[97]``, both modes; no flat
-       violation
+     - six strip inputs of the east lanes at SS, up to -31.7 ps on
+       ``u_lane2/fill_data[54]``, both modes; no flat violation
      - 0 or more
-   * - slew at the lanes' input pins
-     - 102 pins over 320 ps at SS, up to 636.6 ps on
-       ``u_lane2/fill_data[24]``; the lane's views give input pins no limit,
-       so sign-off does not see them
-     - 320 ps, the kit's limit
-   * - strip's trees below their taps
-     - 37.6 ps at SS (28.5 TT, 26.5 FF), flat; the skew as a whole 74.0 ps
-     - 30 ps of the 100 ps skew budget
+   * - top's field SRAMs' clock lead over their registers
+     - 55.2 ps at SS on ``u_field.u_field3.u_macro`` (40.1 TT, 31.9 FF); the
+       skew as a whole 74.9 ps
+     - 50 ps of the 100 ps skew budget
 
 The lane floorplans are described in the run records "Lane: floorplan trial
 toward 53%" and "Lane: lying floorplans at 53%".

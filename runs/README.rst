@@ -105,9 +105,16 @@ top, ac5748c build        detailed     203.0            0.0                -55.0
 top, ac5748c build        final        37.3             0.0                2.6              2746  17,259  `clock_trims_and_hold_budget`_
 top, design slew limit    global       stopped                                                            `clock_trims_and_hold_budget`_
 top, slew limit, repairs  global       110.8            0.0                2.2    0         2751  17,204  `clock_trims_and_hold_budget`_
+top, 8dcc337 build        clock tree   66.5             0.0                10.0             2562  15,497  `top_lane_input_slew`_
+top, 8dcc337 build        global       54.8             0.0                2.3    0         2752  17,211  `top_lane_input_slew`_
+top, 8dcc337 build        detailed     77.5             0.0                -28.8            2752  17,211  `top_lane_input_slew`_
+top, 8dcc337 build        hold pass    stopped                                                            `top_lane_input_slew`_
+top, lane budgets at GR   global       -64.8            -770.7             6.4    0         2785  17,436  `top_lane_input_slew`_
+top, lane budgets at GR   detailed     167.1            0.0                -28.7            2785  17,436  `top_lane_input_slew`_
+top, lane budgets at GR   final        109.6            0.0                9.8              2809  17,676  `top_lane_input_slew`_
 ========================  ===========  ===============  =================  =====  ========  ====  ======  ========================
 
-From the routed rows on, slack is with propagated clocks; the extracted row
+The global-route row of the build with lane budgets at global route times the lane inputs against those budgets, which the other rows of that stage do not. From the routed rows on, slack is with propagated clocks; the extracted row
 uses our own extraction with the platform's rules, and hold there is the FF
 corner's. The lane's whole sign-off run is in ``runs/signoff.csv``, and the
 top's clock tree in `top_clock_tree`_.
@@ -146,6 +153,7 @@ macros rather than by the 53% utilization (see `lane_reference_sram`_).
 .. _lane_pin_spread: lane_pin_spread.rst
 .. _lane_sram_clock_tune: lane_sram_clock_tune.rst
 .. _clock_trims_and_hold_budget: clock_trims_and_hold_budget.rst
+.. _top_lane_input_slew: top_lane_input_slew.rst
 .. _top_scan_enable: top_scan_enable.rst
 .. _check_floorplan_failure: check_floorplan_failure.rst
 .. _patch_width: patch_width.rst

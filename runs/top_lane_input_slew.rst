@@ -1,5 +1,5 @@
 Top: slew limit at the lanes' inputs, lane budgets at global route, third clock trim
-===================================================================================
+====================================================================================
 
 The build of commit ac5748c (`clock_trims_and_hold_budget`_) left three misses
 of the top open: the top drove 102 lane input pins over the kit's 320 ps slew
@@ -58,7 +58,7 @@ Local insertion spread below the taps at SS (late arrivals), from the trims'
 own reports:
 
 ===================  ========================  ========================
-pass                 build of commit 8dcc337   build of commit d13ee67
+pass                 build of commit 8dcc337   build of commit ad2cdc4
 ===================  ========================  ========================
 ``10_trim``          52.2 to 24.4 ps           53.2 to 22.2 ps
 ``11_trim``          24.4 ps, 1 cell           22.2 ps, 2 cells
@@ -99,12 +99,16 @@ path from the inverter to the pin took 267 ps. A probe route of every net from
 scratch on that global-route database laid the first of those nets 109 um on
 M4; the second kept 97 um on M3.
 
-Build of commit d13ee67
+Build of commit ad2cdc4
 -----------------------
 
 The same top from its clock stage (synthesis to the clock tree of the build
 of commit 8dcc337, whose scripts for those stages are unchanged), at 10
 threads, with the budgets at global route and the final route from scratch.
+Its stages up to the second ECO pass ran on commit d13ee67; commit ad2cdc4
+adds only the slew stage after them, which then ran, and the final database,
+GDS and views. Commit fc771cc, after it, bars the flow's dont-use cells from
+the slew stage's choice; ``AND4x2`` is not one of them.
 
 =================================  =============================================
 stage                              result
@@ -120,7 +124,16 @@ detailed route, extracted          +167.1 ps without the budgets; with them
                                    -24.2 ps on ``u_lane2/fill_data[55]``
 first ECO                          -40.8 ps on 15 budget endpoints, 10 left at
                                    the end; 137 hold buffers
-RESULT_ROWS
+second ECO pass                    7 endpoints past their budgets, -32.2 ps;
+                                   its setup repair stopped on RSZ-0074 and ran
+                                   again without buffering, which changed
+                                   nothing; 68 hold endpoints repaired
+slew stage (``15_slew``)           one pin over its limit, ``_14567_/A`` at
+                                   330.5 ps at SS behind ``AND4x1`` ``_14561_``,
+                                   which became an ``AND4x2``; 5 nets rerouted
+final                              setup +109.6 ps, hold +9.8 ps at FF (the
+                                   flow's own extraction, without the budgets);
+                                   17,676 cells
 =================================  =============================================
 
 On the detailed route ``u_lane2/fill_data[55]`` still ran 113.7 um on M4 and
@@ -132,6 +145,42 @@ at the cause would place the fill data's registers nearer the middle of the
 lanes, or give each side of the die a register of its own, as ``ctl_key``
 has one a lane; neither was tried.
 
-FINAL_SECTION
+Results of the build of commit ad2cdc4
+--------------------------------------
+
+``signoff`` with ``--record``: the lane SIGNOFF OPEN, 28 passed, open only on
+its die-area goal, with the same figures as on the build of commit ac5748c.
+The top SIGNOFF OPEN, 26 passed, open on the static drop (the ``tool:`` row,
+4.70% VDD and 4.71% VSS again), levels and the die area. Before the slew
+stage the top's run failed its slew check on ``_14567_/A`` (330.5 ps at SS in
+both modes), which led to that stage; the run after it passes.
+
+============================  ==========================  ==========================
+figure                        build of commit ac5748c     build of commit ad2cdc4
+============================  ==========================  ==========================
+top setup, SS (signoff)       +26.9 ps                    +111.9 ps
+top hold, SS / TT / FF        +16.9 / +14.9 / +6.6 ps     +10.4 / +11.9 / +10.1 ps
+top data slew, SS             214.9 ps, lane pins unseen  297.9 ps, lane pins held
+lane input pins over 320 ps   102, up to 636.6 ps         none, 267.5 ps at worst
+flat setup, SS                +15.6 ps                    +29.6 ps
+flat hold, FF                 +6.6 ps                     +9.5 ps
+skew, SS / TT / FF            74.0 / 60.6 / 53.2 ps       74.9 / 61.0 / 52.7 ps
+strip trees, SS / TT / FF     37.6 / 28.5 / 26.5 ps       25.8 / 22.2 / 21.9 ps
+top SRAM lead, SS             48.4 ps                     55.2 ps (over 50)
+tap spread, SS                6.8 ps                      6.8 ps
+insertion, SS                 522.1 ps                    525.4 ps
+top side setup, SS            -11.2 ps                    -31.7 ps
+top side hold, SS / TT        +13.0 / +16.3 ps            +12.8 / +19.4 ps
+top hold buffers              6.7%                        7.0%
+top cells                     17,259                      17,676
+============================  ==========================  ==========================
+
+The slew limit and the third trim did what they were for. The lane budgets'
+setup side got worse, for the cause above, and the field SRAMs' lead went
+over its part of the skew budget: their registers arrive about 10 ps later
+(505.1 and 505.8 ps at SS against 496.5 and 494.7 ps), most likely through
+the trim's slower steps below the taps, which leave SRAMs out; the SRAMs'
+own clocks stayed at 450.5 and 450.6 ps. Both stand in ``signoff/pending``
+(``pme_top_lane_budgets``, ``pme_top_sram_lead``).
 
 .. _clock_trims_and_hold_budget: clock_trims_and_hold_budget.rst

@@ -23,53 +23,64 @@ constraints in [doc/constraints.rst](doc/constraints.rst), the clock tree in
 ## Status
 
 **The design is not signed off at either level.** Every figure below comes
-from one build folder, called the build of commit ac5748c, unless its row
-names another. Its lane took every stage up to detailed route and extraction
-from the build of commit 470a477, whose scripts for them are unchanged, and
-ran the hold ECO, the last routing stage, the GDS and the views at 4 threads
-(the ECO on commit c5a3d4c, whose ECO script differs from commit ac5748c's
-only in a step that runs on the top alone, see
-[runs/clock_trims_and_hold_budget.rst](runs/clock_trims_and_hold_budget.rst)).
-Then, on commit ac5748c with those views in `views/`: `make` of the top from
-synthesis at 10 threads, `signoff` at both levels with `--record`, and our own
-checks. The lane's three Liberty views in `views/` and the rows of
-[runs/signoff.csv](runs/signoff.csv) were written from it.
+from one build folder, called the build of commit ad2cdc4, unless its row
+names another. Its lane is the lane of the build of commit ac5748c, copied
+in: every lane stage's script reads as before for the lane, and its three
+Liberty views in `views/` are byte for byte those of that build. Its top ran
+at 10 threads from the clock stage of the build of commit 8dcc337 (synthesis
+to the clock tree at 10 threads on scripts that are unchanged for them),
+through global route, detailed route and the ECO passes on commit d13ee67,
+and the slew stage, final database, GDS and views on commit ad2cdc4. Then
+`signoff` with `--record`: the lane's on commit d13ee67, the top's on commit
+ad2cdc4, and our own checks on that folder
+([runs/top_lane_input_slew.rst](runs/top_lane_input_slew.rst)).
 
 - **The lane** ends SIGNOFF OPEN with 28 checks passed; its only open item is
   the die-area goal (15,837 um2 against 13,000), since the lane stands at
   31.2% start utilization: three floorplans toward the specification's 53%
   were tried and none routes
   ([runs/lane_lying_trial.rst](runs/lane_lying_trial.rst)).
-- **The top** ends SIGNOFF OPEN with 26 checks passed, open on the
-  static IR drop (a `tool:` row), the lane's open verdict (`levels`) and the
-  die-area goal (87,165 um2 against 82,100); setup, hold, clock slew and data
-  slew pass in both modes at every corner.
-- Our own checks meet on flat timing across both levels, tap spread, insertion, the clock skew over every flop
-  and SRAM at every corner (74.0 ps at SS, 60.6 at TT, 53.2 at FF), hold
-  buffers, SLVT, idle power, the IR sum, the lane's Liberty against the lane,
-  scan shift through every chain and the four-state run. Two of our figures
-  miss: the lane's start utilization (31.2% against 53%), and the lane
-  budgets, where the top's share of setup on one lane input falls 11.2 ps
-  short at SS (`u_lane2/fill_data[97]`). A probe found its cause, which no
-  check of sign-off or ours measures: the top drives 102 lane input pins over
-  the kit's 320 ps slew limit at SS, up to 636.6 ps, since the lane's views
-  give its input pins no limit.
+- **The top** ends SIGNOFF OPEN with 26 checks passed, open on the static
+  IR drop (a `tool:` row, 4.70% VDD and 4.71% VSS again), the lane's open
+  verdict (`levels`) and the die-area goal (87,165 um2 against 82,100);
+  setup, hold, clock slew and data slew pass in both modes at every corner,
+  and the slew check now covers the lanes' input pins. A first run on the
+  build before its last stage failed the slew check on one pin (330.5 ps at
+  SS), which the slew stage of commit ad2cdc4 mended.
+- Our own checks meet on flat timing across both levels, tap spread,
+  insertion, the clock skew over every flop and SRAM at every corner (74.9 ps
+  at SS, 61.0 at TT, 52.7 at FF), each lane's registers and the strip's trees
+  within their 30 ps, hold buffers, SLVT, idle power, the IR sum, the lane's
+  Liberty against the lane, scan shift through every chain and the
+  four-state run. The lane budgets hold on the hold side everywhere, but the
+  top's share of setup misses on six strip inputs of the east lanes at SS, by
+  up to 31.7 ps (no flat violation; -11.2 ps on one pin before). Our other
+  figures that miss: the lane's start
+  utilization (31.2% against 53%), and the top's field SRAMs' lead, 55.2 ps
+  at SS against 50 (new; 48.4 ps on the build of commit ac5748c).
 
-The changes since the build of commit 470a477, whose figures the README had
-given ([runs/clock_trims_and_hold_budget.rst](runs/clock_trims_and_hold_budget.rst)):
+The changes since the build of commit ac5748c, whose figures the README had
+given ([runs/top_lane_input_slew.rst](runs/top_lane_input_slew.rst)):
 
-- The lane's hold ECO trims its registers' clock arrivals by flavour on the
-  extracted wires (commit c5a3d4c, `flow/register_clock_trim.tcl`), and gives
-  one register on a shared clock net a buffer of its own: each lane's
-  registers now spread over 14.0 ps at SS, 22.9 at TT and 27.8 at FF in the
-  flat tree, against 44.2, 40.4 and 38.9, and within the skew budget's 30 ps.
-- The top's clock trim also slows early groups below the taps (commit
-  74b9b12). The strip's trees did not gain in the flat check (37.6 ps at SS,
-  against 32.2), since the ECO's clock slew sizing moved them again after the
-  trim; the skew over everything fell from 88.5 to 74.0 ps at SS.
-- The ECO gives each strip input of a lane a minimum delay at its hold budget
-  point at FF (commit ac5748c): the top's share of hold, -1.0 ps at FF before,
-  is +13.0 ps or more at every corner.
+- A 320 ps slew limit on the top design in its SDC (commit 0c0f826), so that
+  every repair and check of the top, sign-off's too, holds the lanes' input
+  pins, whose views carry no limit: none of the 892 lane input pins is over
+  320 ps at SS now (a probe; worst 267.5 ps on `u_lane3/cur_offset[1]`),
+  against 102 up to 636.6 ps. Global route runs the top's `repair_design` on
+  placement parasitics inside the incremental route, since on global-route
+  parasitics it stopped the router (GRT-0183).
+- The repeaters that the limit brings made the lanes' strip inputs slower,
+  since the incremental router laid their nets on M2 and M3. Global route now
+  holds each lane input to its budget before its repairs and ends with a
+  route of every net from scratch (commit 5d900aa).
+- The clock trim takes a step below the taps for any cell with a register
+  past the goal, keeps a slower flavour only within 60 ps of clock slew, and
+  runs a third time, on flavours alone, after the first ECO's clock sizing
+  (commit 8dcc337): the strip's trees spread over 25.8 ps at SS, against
+  37.6 ps.
+- A last scripted stage sizes the driver of any pin still over its slew
+  limit (commit ad2cdc4): one `AND4x1` became an `AND4x2`, and sign-off's
+  slew check, which failed on that pin at 330.5 ps, passes.
 
 Release 1.0 is commit 4b5f4be, signed off at neither level; its figures and
 exit reports are in [runs/top_release_build.rst](runs/top_release_build.rst).
@@ -77,40 +88,40 @@ Every miss is in [signoff/pending](signoff/pending) with its figure and cause.
 
 ## Targets and results
 
-Each figure is from the build of commit ac5748c (`signoff` with `--record` on
-that commit, our own checks on its build folder) unless the row says
-otherwise; the function checks ran on the current RTL. Slack is signoff's,
+Each figure is from the build of commit ad2cdc4 (`signoff` with `--record`,
+the lane's on commit d13ee67 and the top's on commit ad2cdc4, our own checks
+on its build folder) unless the row says otherwise; the function checks ran on the current RTL. Slack is signoff's,
 after extraction, at every mode and corner.
 
 | target | specification | measured | from |
 |---|---|---|---|
 | core clock, lane | 1176 ps, every mode and corner | setup +29.6 ps (func SS, register to register, `read_swap` to `target_patch[162]`; +47.3 ps from `fill_data_q[35]` to `scan_out[2]`), hold +15.2 ps SS, +12.2 TT, +9.5 FF; output hold at FF +20.3 ps at 1 fF; shift +2151.3 / +9.5 ps | signoff, lane |
-| core clock, top | 1176 ps, every mode and corner | setup +26.9 ps (func SS, `out_ready` to a clock gate's enable); hold +16.9 ps SS, +14.9 TT, +6.6 FF in both modes; shift setup +2320.9 ps | signoff, top |
-| flat timing across both levels | no violation | setup +15.6 ps (func SS), +218.6 TT, +327.4 FF; hold +15.2 ps SS, +12.2 TT, +6.6 FF, the same in `shift` | `make flat-timing` |
-| lane budgets in four placements | each side within its budget | missed at SS, in both modes, by 11.2 ps on the top side's setup share of `u_lane2/fill_data[97]` (flat setup slack of u_lane2's strip inputs +485.8 ps, no violation); held everywhere else: top side hold +13.0 ps SS, +16.3 TT, +14.9 FF (-1.0 ps at FF on the build of commit 470a477); lane side setup +41.4 ps at SS, hold +9.8 ps at FF | `make boundary-timing` ([record](runs/clock_trims_and_hold_budget.rst)) |
+| core clock, top | 1176 ps, every mode and corner | setup +111.9 ps (func SS, `out_ready` to a clock gate's enable); hold +10.4 ps SS, +11.9 TT, +10.1 FF in both modes; shift setup +2405.9 ps | signoff, top |
+| flat timing across both levels | no violation | setup +29.6 ps (func SS), +263.7 TT, +345.8 FF; hold +10.4 ps SS, +11.9 TT, +9.5 FF, the same in `shift` | `make flat-timing` |
+| lane budgets in four placements | each side within its budget | in `func` (the `shift` runs of the check had not ended when this was written): missed at SS on the top side's setup share of six strip inputs of the east lanes, up to 31.7 ps on `u_lane2/fill_data[54]` (flat setup slack of the strip inputs +516.3 ps or more, no violation; -11.2 ps on one pin on the build of commit ac5748c); top side hold +12.8 ps SS, +19.4 TT, +18.0 FF; lane side setup +62.3 ps at SS, hold +9.8 ps at FF | `make boundary-timing` ([record](runs/top_lane_input_slew.rst)) |
 | steady throughput | at least 485.5 Mpixel/s | 486.04 Mpixel/s | signoff bench, run `workload` |
 | whole-pass throughput | at least 484.0 Mpixel/s | 484.75 Mpixel/s | signoff bench, run `workload` |
 | lane cells | about 21,000 (ceiling 42,000) | 15,324 synthesized, 17,840 routed | signoff, lane |
-| top cells | about 13,500 (ceiling 27,000) | 13,838 synthesized, 17,259 routed | signoff, top |
+| top cells | about 13,500 (ceiling 27,000) | 13,838 synthesized, 17,676 routed | signoff, top |
 | lane start utilization | 53% | 31.2% (missed) | `make physical-targets`, lane floorplan trials |
 | die area | lane at most 13,000 um2, top at most 82,100 um2 | lane 15,837, top 87,165 (missed) | signoff goals |
 | lane outline | 1.4:1, about 95 x 133 um | 101.3 x 156.3 um, 1.54:1 | signoff, lane |
 | die | about 205 x 370 um | 209.1 x 416.9 um | signoff, top |
-| tap spread | at most 15 ps | 6.8 ps SS, 2.3 TT, 5.5 FF | `make clock-targets` |
-| insertion delay | at most 595 ps | 522.1 ps SS, 398.4 TT, 328.2 FF | `make clock-targets` |
-| clock skew, flops and SRAMs | at most 100 ps | 74.0 ps SS, 60.6 TT, 53.2 FF; flops alone 36.5 ps at SS. Budget parts at SS: SRAM lead at most 48.4 ps (50), tap spread 6.8 (15), each lane's registers 14.0 ps (30; 22.9 TT, 27.8 FF), the strip's trees 37.6 ps (30; over; 28.5 TT, 26.5 FF). On the build of commit 470a477: 88.5 ps at SS, lanes 44.2 ps, strip 32.2 ps | `make clock-targets` ([record](runs/clock_trims_and_hold_budget.rst)) |
-| clock slew at register pins | at most 60 ps at TT | top: worst 45.3 ps; lane 20.9 ps | signoff clocks |
-| data slew | at most 320 ps | top: worst 214.9 ps at SS; lane 264.0 ps (both signoff). At the lanes' input pins, which signoff reads through views with no limit: 102 pins over 320 ps at SS, up to 636.6 ps (a probe; missed) | signoff electrical, [record](runs/clock_trims_and_hold_budget.rst) |
-| hold buffers | under 10% of cell area | lane 5.4% (1,686 cells, 122.9 of 2,272.6 um2), top 6.7% (1,803 cells, 183.8 of 2,745.9 um2) | `make physical-targets` |
-| SLVT share | at most 25% of cells | lane 8.7%, top 5.4% | `make physical-targets` |
-| idle standard-cell power | at most 15% of full load | 5.0% (1.328 of 26.696 mW at TT) | `make idle-power` |
+| tap spread | at most 15 ps | 6.8 ps SS, 3.7 TT, 5.4 FF | `make clock-targets` |
+| insertion delay | at most 595 ps | 525.4 ps SS, 400.1 TT, 328.8 FF | `make clock-targets` |
+| clock skew, flops and SRAMs | at most 100 ps | 74.9 ps SS, 61.0 TT, 52.7 FF; flops alone 33.4 ps at SS. Budget parts at SS: SRAM lead 45.2 ps in the lanes and 55.2 ps at the top's field SRAMs (50; over; 40.1 TT, 31.9 FF), tap spread 6.8 (15), each lane's registers 14.0 ps (30; 22.9 TT, 27.8 FF), the strip's trees 25.8 ps (30; 22.2 TT, 21.9 FF). On the build of commit ac5748c: 74.0 ps at SS, strip 37.6 ps, top SRAM lead 48.4 ps | `make clock-targets` ([record](runs/top_lane_input_slew.rst)) |
+| clock slew at register pins | at most 60 ps at TT | top: worst 45.9 ps; lane 20.9 ps | signoff clocks |
+| data slew | at most 320 ps | top: worst 297.9 ps at SS, now with the lanes' input pins held to 320 ps by the top's SDC (none over; 267.5 ps at worst by a probe, against 636.6 ps on the build of commit ac5748c); lane 264.0 ps (both signoff) | signoff electrical, [record](runs/top_lane_input_slew.rst) |
+| hold buffers | under 10% of cell area | lane 5.4% (1,686 cells, 122.9 of 2,272.6 um2), top 7.0% (1,940 cells, 197.8 of 2,808.6 um2) | `make physical-targets` |
+| SLVT share | at most 25% of cells | lane 8.7%, top 5.9% | `make physical-targets` |
+| idle standard-cell power | at most 15% of full load | 4.7% (1.250 of 26.581 mW at TT) | `make idle-power` |
 | static IR drop | 0.5% lane, 2.0% top, 2.5% together | lane 0.35% VDD, 0.30% VSS; top 4.70% VDD, 4.71% VSS by signoff (open, `tool:`); top 0.76% VDD, 1.71% VSS with the lanes' current along their straps, 1.10% and 2.06% with the lane | signoff ir, `make ir-sum` ([record](runs/top_ir_spread.rst)) |
-| lane Liberty against the lane | within 5 ps or 3% | all 938 arcs within at each corner; worst -6.57 ps at SS (`win_offset[1]`), -4.86 TT, -3.96 FF | `make liberty-check` |
+| lane Liberty against the lane | within 5 ps or 3% | all 938 arcs within at each corner; worst -6.57 ps at SS (`win_offset[1]`), -4.86 TT, -3.96 FF | `make liberty-check` on the build of commit ac5748c, whose lane this is |
 | hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels, with a manifest | 67 files; both LEFs match their GDS; the lane Liberty matches the committed views and the lane's own timing at every corner | `make handoff` |
 | scan shift | every chain | 3 lane chains of 632, 3 top chains of 1,280 and 84 on `clk_reg`, all pass | `make scan-sim` |
 | four-state | no X or Z on outputs after reset | pass on the current RTL | `make four-state` |
 | coverage | 90% of lines and branches | lane 100% / 100%, top 100% / 99.6%, on the current RTL | signoff coverage |
-| mutants | 26 of 30, 14 of 20 control | lane 29/30 and 18/20, top 28/30 and 19/20 (27/30 in the run on commit 99bd8b4), on the current RTL | signoff mutants |
+| mutants | 26 of 30, 14 of 20 control | lane 29/30 and 18/20, top 27/30 and 19/20, on the current RTL | signoff mutants |
 
 ## What is closed and what is open
 
@@ -127,11 +138,11 @@ outputs repaired for hold at the load that the top gives them; the lane's
 clock slew, data slew, hold buffers, SLVT share and IR drop; the lane's
 registers within the skew budget's 30 ps at every corner, by a flavour trim
 on the extracted wires. At the top: the
-scripted H-tree with two trim passes after routing, which bring the tap
-spread within 15 ps at every corner; timing in every mode and corner, flat
-and in signoff; clock slew at TT and data slew; the clock skew over every
-flop and SRAM at SS, TT and FF, with each SRAM's lead within 50 ps; hold
-buffers under 10%; insertion delay, SLVT
+scripted H-tree with three trim passes after routing, which bring the tap
+spread within 15 ps and the strip's trees within their 30 ps at every
+corner; timing in every mode and corner, flat and in signoff; clock slew at
+TT and data slew, the lanes' input pins included; the clock skew over every
+flop and SRAM at SS, TT and FF; hold buffers under 10%; insertion delay, SLVT
 share, idle power, our IR sum and the four-state run; the lane budgets on the
 hold side in all four placements, both modes and every corner, by a minimum
 delay at each strip input's hold budget point in the ECO.
@@ -147,27 +158,22 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   before the lane's run had written its report, the same check took each lane
   at 0 W and passed at 0.59%; the figures here are from a run after the
   lane's.
-- The top's share of the setup budget on `u_lane2/fill_data[97]` at SS, in
-  both modes: 11.2 ps short (flat timing has no violation). The ECO held the
-  pin's arrival 33.9 ps inside its budget point, but a `BUFx3` drives the pin
-  with a slew of 418.4 ps, and the lane's wire to its first cell then takes
-  longer than the lane's own timing allows for its assumed `BUFx4` driver.
-- The slew at the lanes' input pins: 102 pins over the kit's 320 ps at SS, up
-  to 636.6 ps on `u_lane2/fill_data[24]` (524.7 ps on the build of commit
-  470a477). `signoff` reads the lanes through their Liberty views, which give
-  input pins no limit, so its slew check passes at both levels; our checks
-  and the top's repairs did not see them either. Sizing the drivers up left
-  95 pins over, since the slew is the long wires'. A 320 ps limit on the top
-  design in its SDC makes the check see every pin. A trial build with it
-  stopped in global route's repair on a router fault (GRT-0183); with the
-  repairs of that stage on placement parasitics inside an incremental route
-  it passed global route with no slew over the limit on its parasitics, but
-  was not built further, so neither change is on the main line
-  ([record](runs/clock_trims_and_hold_budget.rst)).
-- The strip's trees spread over 37.6 ps at SS against their 30 ps part of the
-  skew budget (28.5 TT, 26.5 FF); the skew as a whole meets at 74.0 ps. The
-  top's trim closed them to 26.0 ps on late arrivals, and the first ECO's
-  clock slew sizing (29 drivers) moved them again.
+- The top's share of the setup budget on six strip inputs of the east lanes
+  at SS in `func` (the check's `shift` runs on this build had not ended when
+  these figures were written): up to 31.7 ps short on `u_lane2/fill_data[54]`
+  (flat timing has no violation; -11.2 ps on one pin on the build of commit
+  ac5748c). The fill data's registers sit by the west edge and each net
+  forks to all four lanes; since the lanes' input pins are held to 320 ps,
+  `repair_design` puts repeaters on those nets, and the global router lays
+  their short nets on M2 and M3. Setting the budgets at global route and a
+  last route of every net from scratch took the worst from -141.9 ps (the
+  ECO of the build of commit 8dcc337) to -31.7 ps; registers nearer the
+  middle, or one for each side of the die, were not tried.
+- The top's field SRAMs lead the registers that drive them by up to 55.2 ps
+  at SS, against the 50 ps that the skew budget gives a lead (48.4 ps on the
+  build of commit ac5748c). Their drivers' mean arrival rose by about 10 ps,
+  most likely through the trim's slower steps below the taps, which leave the
+  SRAMs out; not traced further or mended.
 - The lane's 53% start, its 1.4:1 lying outline and both die-area goals. The
   standing block reaches about 45% and does not route
   ([runs/lane_floorplan_trial.rst](runs/lane_floorplan_trial.rst)), and two
@@ -179,29 +185,22 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   (one of them equivalent), each with its reason in
   [tb/README.rst](tb/README.rst).
 
-Weaknesses found, not misses: the top's setup slack is +26.9 ps at SS (from
-`out_ready` to a clock gate's enable; +114.9 ps on the build before) and
-flat setup +15.6 ps; hold at FF ends at +9.5 ps in the lane and +6.6 ps at
-the top and in flat timing, under the flow's 10 ps margin; the top's first
-ECO pass stopped its hold repair after 2 buffers (RSZ-0064; it last read
--18.0 ps at a scan input of `u_field.u_neighbour.word[176]`), and the second
-pass mended what was left. The lane's trim slowed its early groups, so its
-latency at SS went from 238.4 to 248.2 ps and its ECO added 102 hold
-buffers, against 34. The lane's SRAM clock sizing measures each lead against
-the lane's own registers, where the flat check also counts the top's
-registers behind the lane's inputs (within 1.3 ps for the window SRAMs and
-5.2 ps for the reference SRAM on the lane of commit c49cca4). On the build of
-commit c49cca4 the top's hold repair at global route put delay cells ahead of
-a fork where one strip register feeds all four lanes (a 114 ps cell on
-`fill_data[45]`); the budget hold in the ECO mends the setup side after the
-fact, but the global route's repair does not see the budget, and this build
-was not searched for such cells. The ECO's setup budget point is the lane's
-latency alone less a 15 ps margin, where the boundary check takes the flat
-tree's; on this build the two lay 0.9 ps apart for `u_lane2`, and the ECO's
-hold budget point lay 7.9 ps after the check's at FF on the build of commit
-470a477. A routed stage can stop on a pin without access and run again: the
-lane's hold ECO did so once in this build (`u_reference.held_beat[0]`, a scan
-input) and the top's first ECO pass once (`ctl_row[16]`).
+Weaknesses found, not misses: hold at FF ends at +9.5 ps in the lane and in
+flat timing, and +10.1 ps at the top, at the flow's 10 ps margin. The top's
+second ECO pass stopped its setup repair on a net without global routes
+(RSZ-0074) and ran it again without buffering, which mended nothing of the
+budget misses above. The new slew stage picks the next drive of a cell's
+family by name and width; the build ran it before the flow's dont-use cells
+were barred from the choice (commit fc771cc), and the cell it took, `AND4x2`,
+is not one. The lane's trim slowed its early groups, so its latency at SS
+went from 238.4 to 248.2 ps and its ECO added 102 hold buffers, against 34.
+The lane's SRAM clock sizing measures each lead against the lane's own
+registers, where the flat check also counts the top's registers behind the
+lane's inputs (within 1.3 ps for the window SRAMs and 5.2 ps for the
+reference SRAM on the lane of commit c49cca4). A routed stage can stop on a
+pin without access and run again: the lane's hold ECO did so once in the
+build of commit ac5748c (`u_reference.held_beat[0]`, a scan input) and the
+top's first trim once in this build (`u_field.u_channel3.word[81]`).
 
 ## RTL freeze
 
@@ -257,10 +256,14 @@ session of its own, netlist and SPEF; the SDC is `constraints/`), runs
 `signoff` in full at both levels and then our own checks (`scan-sim`,
 `four-state`, `flat-timing`, `clock-targets`, `physical-targets`,
 `idle-power`, `ir-sum`). After the top's detailed route come two clock trim
-passes (`flow/clock_trim.tcl`) and two passes of a scripted timing ECO
-(`flow/eco.tcl`; the second leaves the clock alone and repairs hold on the
-rerouted wires), each on the extraction of the stage before
-(`flow/extract.tcl`). The lane's detailed route is followed by its
+passes (`flow/clock_trim.tcl`), the first pass of a scripted timing ECO
+(`flow/eco.tcl`), a third, flavour-only trim on the ECO's wires, the second
+ECO pass (it leaves the clock alone and repairs hold on the rerouted wires)
+and a slew stage that sizes the driver of any pin still over its limit
+(`flow/slew_fix.tcl`), each on the extraction of the stage before
+(`flow/extract.tcl`). The top's global route sets the lane input budgets
+before its repairs (`flow/lane_budgets.tcl`, which the ECO sources too) and
+ends with a route of every net from scratch. The lane's detailed route is followed by its
 extraction, the second ECO pass (`10_hold`) and a routing stage for router
 violations left inside a macro (`11_fix`, `flow/route_fix.tcl`). The top's `signoff` run must start after the lane's has
 written its report, which the top's IR and levels checks read. The lane's
@@ -289,7 +292,10 @@ and its hold ECO 18, and the top's global route 17, detailed route 24, first tri
 route took 19 minutes (10 more than before, for the SRAM clock sizing), its detailed
 route 46 and its hold ECO 40 in two runs, beside a trial build for their first 50
 minutes; the top's global route took 23, detailed route 23, first trim 13 and its ECO
-passes 21 and 15. `make handoff` then collects both levels' views with a manifest,
+passes 21 and 15. In the build of commit ad2cdc4 (the top from its clock stage at 10
+threads, beside a lane sign-off run during its detailed route) the top's global route took
+19 minutes, detailed route 21, the first trim 15 in two runs (the first stopped on a pin
+without access), the ECO passes 17 and 18, and the slew stage 11. `make handoff` then collects both levels' views with a manifest,
 and `make liberty-check` and `make boundary-timing` give the lane's Liberty
 against the lane and the lane budgets in the four placements.
 

@@ -98,7 +98,7 @@ after extraction, at every mode and corner.
 | core clock, lane | 1176 ps, every mode and corner | setup +29.6 ps (func SS, register to register, `read_swap` to `target_patch[162]`; +47.3 ps from `fill_data_q[35]` to `scan_out[2]`), hold +15.2 ps SS, +12.2 TT, +9.5 FF; output hold at FF +20.3 ps at 1 fF; shift +2151.3 / +9.5 ps | signoff, lane |
 | core clock, top | 1176 ps, every mode and corner | setup +111.9 ps (func SS, `out_ready` to a clock gate's enable); hold +10.4 ps SS, +11.9 TT, +10.1 FF in both modes; shift setup +2405.9 ps | signoff, top |
 | flat timing across both levels | no violation | setup +29.6 ps (func SS), +263.7 TT, +345.8 FF; hold +10.4 ps SS, +11.9 TT, +9.5 FF, the same in `shift` | `make flat-timing` |
-| lane budgets in four placements | each side within its budget | in `func` (the `shift` runs of the check had not ended when this was written): missed at SS on the top side's setup share of six strip inputs of the east lanes, up to 31.7 ps on `u_lane2/fill_data[54]` (flat setup slack of the strip inputs +516.3 ps or more, no violation; -11.2 ps on one pin on the build of commit ac5748c); top side hold +12.8 ps SS, +19.4 TT, +18.0 FF; lane side setup +62.3 ps at SS, hold +9.8 ps at FF | `make boundary-timing` ([record](runs/top_lane_input_slew.rst)) |
+| lane budgets in four placements | each side within its budget | missed at SS, in both modes, on the top side's setup share of six strip inputs of the east lanes, up to 31.7 ps on `u_lane2/fill_data[54]` (flat setup slack of the strip inputs +516.3 ps or more, no violation; -11.2 ps on one pin on the build of commit ac5748c); top side hold +12.8 ps SS, +19.4 TT, +18.0 FF; lane side setup +62.3 ps at SS, hold +9.8 ps at FF | `make boundary-timing` ([record](runs/top_lane_input_slew.rst)) |
 | steady throughput | at least 485.5 Mpixel/s | 486.04 Mpixel/s | signoff bench, run `workload` |
 | whole-pass throughput | at least 484.0 Mpixel/s | 484.75 Mpixel/s | signoff bench, run `workload` |
 | lane cells | about 21,000 (ceiling 42,000) | 15,324 synthesized, 17,840 routed | signoff, lane |
@@ -159,8 +159,7 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   at 0 W and passed at 0.59%; the figures here are from a run after the
   lane's.
 - The top's share of the setup budget on six strip inputs of the east lanes
-  at SS in `func` (the check's `shift` runs on this build had not ended when
-  these figures were written): up to 31.7 ps short on `u_lane2/fill_data[54]`
+  at SS, in both modes: up to 31.7 ps short on `u_lane2/fill_data[54]`
   (flat timing has no violation; -11.2 ps on one pin on the build of commit
   ac5748c). The fill data's registers sit by the west edge and each net
   forks to all four lanes; since the lanes' input pins are held to 320 ps,

@@ -208,7 +208,7 @@ $(TOP)/3_scan.odb: $(TOP)/2_floorplan.odb flow/scan_swap.tcl
 $(TOP)/4_pdn.odb: $(TOP)/3_scan.odb flow/pdn_top.tcl
 	$(call openroad,pme_top,pdn_top)
 
-$(TOP)/5_gplace.odb: $(TOP)/4_pdn.odb flow/global_place.tcl $(CONSTRAINTS)
+$(TOP)/5_gplace.odb: $(TOP)/4_pdn.odb flow/global_place.tcl $(CONSTRAINTS) $(TOP_SETTINGS)
 	$(call openroad,pme_top,global_place)
 
 $(TOP)/5_stitch.odb $(TOP)/5_stitch.v &: $(TOP)/5_gplace.odb flow/scan_stitch.tcl
@@ -266,7 +266,7 @@ $(TOP)/12_eco.odb: export ECO_STAGE = 12_eco
 # Set here too, since a target's variables reach its prerequisites: without it the first
 # pass took the second pass's ECO_CLOCK_SIZING = 0
 $(TOP)/12_eco.odb: export ECO_CLOCK_SIZING = 1
-$(TOP)/12_eco.odb: $(TOP)/11_trim.odb $(TOP)/11_trim.spef flow/eco.tcl flow/lane_budgets.tcl flow/route_access.tcl flow/clock_report.tcl $(LANE)/reports/clock_latency.txt
+$(TOP)/12_eco.odb: $(TOP)/11_trim.odb $(TOP)/11_trim.spef flow/eco.tcl flow/sram_clock_tune.tcl $(TOP_SETTINGS) flow/lane_budgets.tcl flow/route_access.tcl flow/clock_report.tcl $(LANE)/reports/clock_latency.txt
 	$(call openroad_retry,pme_top,eco)
 	@mv $(TOP)/logs/eco.log $(TOP)/logs/eco_12.log
 
@@ -287,7 +287,7 @@ $(TOP)/13_trim.odb: $(TOP)/12_eco.odb $(TOP)/12_eco.spef flow/clock_trim.tcl flo
 $(TOP)/14_hold.odb: export ECO_SOURCE = 13_trim
 $(TOP)/14_hold.odb: export ECO_STAGE = 14_hold
 $(TOP)/14_hold.odb: export ECO_CLOCK_SIZING = 0
-$(TOP)/14_hold.odb: $(TOP)/13_trim.odb $(TOP)/13_trim.spef flow/eco.tcl flow/lane_budgets.tcl flow/route_access.tcl flow/clock_report.tcl $(LANE)/reports/clock_latency.txt
+$(TOP)/14_hold.odb: $(TOP)/13_trim.odb $(TOP)/13_trim.spef flow/eco.tcl flow/sram_clock_tune.tcl $(TOP_SETTINGS) flow/lane_budgets.tcl flow/route_access.tcl flow/clock_report.tcl $(LANE)/reports/clock_latency.txt
 	$(call openroad_retry,pme_top,eco)
 	@mv $(TOP)/logs/eco.log $(TOP)/logs/eco_14.log
 

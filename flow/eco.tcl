@@ -74,10 +74,12 @@ if {!$clock_sizing && [info exists register_trim_goal]} {
 # extracted (runs/lane_sram_clock_tune.rst). Here each buffer takes
 # the size and flavour that bring its lead at SS nearest the target on the extracted
 # parasitics; the nets of a buffer that changed are routed again below.
-if {!$clock_sizing && [info exists sram_route_lead]} {
+# A level may set its own target here (sram_eco_lead); the lane takes its global route's.
+set sram_eco_target [expr {[info exists sram_eco_lead] ? $sram_eco_lead : ([info exists sram_route_lead] ? $sram_route_lead : "")}]
+if {!$clock_sizing && $sram_eco_target ne ""} {
   source [file join [file dirname [info script]] sram_clock_tune.tcl]
-  set lines [tune_sram_clocks $sram_route_lead 1 SS {}]
-  lappend lines "" "after the choice, on the extracted wires:" {*}[report_sram_leads $sram_route_lead SS]
+  set lines [tune_sram_clocks $sram_eco_target 1 SS {}]
+  lappend lines "" "after the choice, on the extracted wires:" {*}[report_sram_leads $sram_eco_target SS]
   set file [open $build_dir/reports/$eco_stage.sram_clocks.txt w]
   puts $file [join $lines "\n"]
   close $file

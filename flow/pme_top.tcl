@@ -72,3 +72,38 @@ set route_repair_parasitics placement
 # The repaired netlist is routed once more from scratch at the end of global route (see
 # flow/global_route.tcl), so that the repeaters' nets get the resistance-aware layers
 set route_final_full 1
+
+# The fill broadcast's registers in a fence in the middle channel of the strip, between the
+# field SRAM pairs and just north of the clock root. Each of their nets reaches the same pin
+# of all four lanes, whose pins lie 38 to 60 um in from the west and east edges; left to the
+# placer, they sat by the input stream at the west edge (x of 5 to 52 um), and the nets to
+# the east lanes ran 162 um across (build of commit ad2cdc4), past the lanes' input budget
+# (runs/top_fill_fence.rst). From the middle, the far pins are about 70 um away across.
+set place_fence {fill_*}
+set fence_density 0.4
+set fence_gap 6.0
+proc place_fence_box {block area} {
+  global macro_halo fence_density fence_gap
+  set west [$block findInst u_field.u_field3.u_macro]
+  set east [$block findInst u_field.u_field2.u_macro]
+  if {$west eq "NULL" || $east eq "NULL"} {
+    error "place fence: field SRAMs u_field3 and u_field2 not found"
+  }
+  set x0 [expr {[dbu_um [[$west getBBox] xMax]] + $macro_halo}]
+  set x1 [expr {[dbu_um [[$east getBBox] xMin]] - $macro_halo}]
+  set die [$block getDieArea]
+  set centre [expr {([dbu_um [$die yMin]] + [dbu_um [$die yMax]]) / 2.0}]
+  # Rows of 0.27 um; the box starts a gap above the root, which stands at the die's centre
+  set y0 [expr {ceil(($centre + $fence_gap) / 0.27) * 0.27}]
+  set y1 [expr {$y0 + ceil($area / $fence_density / ($x1 - $x0) / 0.27) * 0.27}]
+  return [list $x0 $y0 $x1 $y1]
+}
+
+# The field SRAMs' clock buffers take, in the ECO pass that leaves the rest of the clock
+# alone (flow/eco.tcl, 14_hold), the size and flavour whose lead at SS on the extracted
+# wires comes nearest this target. The clock stage hangs them 50 ps ahead on placement
+# parasitics, and the trims below the taps move their drivers after it: on the build of
+# commit ad2cdc4 u_field3 led its 267 registers by 55.2 ps at SS against the budget's 50. The
+# target leaves 10 ps for the reroute of the buffer's nets, which moved one lane SRAM by
+# 6.9 ps after the same choice (runs/lane_sram_clock_tune.rst).
+set sram_eco_lead 40.0

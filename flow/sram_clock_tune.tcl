@@ -72,14 +72,19 @@ proc sram_clock_buffers {} {
     if {[$clock getNet] eq "NULL"} {
       error "sram clocks: $sram_pin is not connected"
     }
+    # The lane's clock stage names the buffer clkbuf_sram_<SRAM>, the top's clock_sram_<n>_buf;
+    # either way it drives the SRAM's clock pin alone
     set buffer NULL
+    set loads 0
     foreach iterm [[$clock getNet] getITerms] {
       if {[$iterm isOutputSignal]} {
         set buffer [$iterm getInst]
+      } else {
+        incr loads
       }
     }
-    if {$buffer eq "NULL" || [$buffer getName] ne "clkbuf_sram_[$inst getName]"} {
-      error "sram clocks: $sram_pin is not driven by its own buffer clkbuf_sram_[$inst getName]"
+    if {$buffer eq "NULL" || $loads != 1 || ![string match BUF* [[$buffer getMaster] getName]]} {
+      error "sram clocks: $sram_pin is not driven by a buffer of its own"
     }
     lappend pairs [list $sram_pin $buffer]
   }

@@ -64,8 +64,10 @@ proc sram_clock_buffers {} {
   set block [ord::get_db_block]
   set pairs {}
   foreach inst [block_macros $block] {
+    # The top's lanes are macros with a clk pin too, each on a tap buffer of its own: on the
+    # top of commit 9de3145 the step took those for SRAMs and made every tap buffer a BUFx2
     set clock [$inst findITerm clk]
-    if {$clock eq "NULL"} {
+    if {$clock eq "NULL" || ![string match fakeram* [[$inst getMaster] getName]]} {
       continue
     }
     set sram_pin [$inst getName]/clk

@@ -351,10 +351,24 @@ stage           reads              does
                                    repair
 ``13_trim``     ``12_eco``         flavours only, on the groups that the
                                    ECO's clock sizing moved
-``14_hold``     ``13_trim``        data slew, setup and hold repair with
-                                   every clock cell left as it is
-                                   (``ECO_CLOCK_SIZING=0``)
+``14_hold``     ``13_trim``        the field SRAMs' clock buffers sized to
+                                   their lead, then data slew, setup and hold
+                                   repair with every other clock cell left as
+                                   it is (``ECO_CLOCK_SIZING=0``)
 ==============  =================  ===========================================
+
+The trims below the taps move the groups that hold the field SRAMs' drivers
+after the clock stage has hung each SRAM 50 ps ahead of them: on the top of
+commit ad2cdc4 ``u_field3`` ended 55.2 ps ahead at SS, over the skew budget's
+50. So the second ECO pass, before its hold repair, sizes each field SRAM's
+clock buffer with the lane's step (``tune_sram_clocks`` in
+``flow/sram_clock_tune.tcl``) to the size and flavour whose lead at SS on the
+extracted wires comes nearest ``sram_eco_lead``, 40 ps (``flow/pme_top.tcl``);
+the step takes SRAM macros only, not the lanes. On the top of commit 31a84ec
+the leads went from 31.6 to 48.2 ps to 39.5 to 40.5 ps, and the flat clock
+check read 45.5 ps at SS at the end (run record "Top: fill registers fenced
+in the middle channel, field SRAM clocks sized on the extracted wires"). The
+stage writes ``reports/14_hold.sram_clocks.txt``.
 
 The first ECO sizes clock drivers for slew, and its reroute moves those
 drivers' arrivals after its hold repair was measured. On the top of commit

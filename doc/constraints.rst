@@ -486,3 +486,16 @@ only the ECO did, and on the build of commit 8dcc337 it found 94 lane inputs
 up to 141.9 ps past them on the routed wires, which it could not rebuffer
 (run record "Top: slew limit at the lanes' inputs, lane budgets at global
 route, third clock trim").
+
+The constraints hold the wires only as far as the placement lets them. The
+fill broadcast's registers drive the same pin of all four lanes, and the
+placer had put them by the input stream at the west edge, so that their nets
+to the east lanes ran up to 184 um across; on the build of commit ad2cdc4 six
+strip inputs of the east lanes missed the top's share by up to 31.7 ps at SS.
+Global placement of the top therefore fences the 141 ``fill_*`` registers in
+the strip's middle channel (``place_fence`` in ``flow/pme_top.tcl``, an
+exclusive region that ``flow/global_place.tcl`` sets and takes off again
+after the placer), and their pins in both lanes of a side lie 29 to 94 um
+away across. On the build of commit 31a84ec the top's setup share held at
+every strip input (run record "Top: fill registers fenced in the middle
+channel, field SRAM clocks sized on the extracted wires").

@@ -345,28 +345,24 @@ in a copy of the lane's LEF and checked against the routed lane's GDS::
 Items not signed off
 --------------------
 
-These items stand open. The figures are from the build of commit ad2cdc4
+These items stand open. The figures are from the build of commit 31a84ec
 and our own checks on it (lane and top), and from the lane's floorplan
 trials. The top's ``signoff`` run is open on the static drop, the lane's
 open verdict and the die area; its setup, hold, clock slew and data slew
-pass in both modes at every corner, and its data slew check now holds the
+pass in both modes at every corner, and its data slew check holds the
 lanes' input pins too, since the top's SDC puts a 320 ps limit on the design
-(none over; 267.5 ps at worst by a probe, against up to 636.6 ps before). A
-user who integrates the lane should hold its input pins to 320 ps, as the
-lane's views give them no limit. The lane's run is open only on its die
-area. The lane's Liberty views match the lane's own timing at every corner
-(run record "Lane pins four tracks apart"). The lane budgets hold on the
-hold side in all four placements and every corner, and on the setup side
-but for six strip inputs of the east lanes at SS, up to 31.7 ps short on
-``u_lane2/fill_data[54]`` with no flat violation: the repeaters that the
-slew limit puts on the fill data's nets, which fork from registers by the
-west edge to all four lanes, run on the lowest layers (run record "Top: slew
-limit at the lanes' inputs, lane budgets at global route, third clock
-trim"). The clock skew over every flop and SRAM meets at every corner, 74.9
-ps at SS; each lane's registers spread over 14.0 ps there and the strip's
-trees over 25.8 ps, within their 30 ps; the top's field SRAMs lead their
-registers by up to 55.2 ps at SS, over their 50 ps. The lane outline stays
-standing at 101.3 x 156.3 um.
+(none over; 256.0 ps at worst by a probe). A user who integrates the lane
+should hold its input pins to 320 ps, as the lane's views give them no limit.
+The lane's run is open only on its die area. The lane's Liberty views match
+the lane's own timing at every corner (run record "Lane pins four tracks
+apart"). The lane budgets hold on both sides in all four placements, both
+modes and every corner, with the fill broadcast's registers fenced in the
+strip's middle channel (run record "Top: fill registers fenced in the middle
+channel, field SRAM clocks sized on the extracted wires"). The clock skew
+over every flop and SRAM meets at every corner, 60.7 ps at SS, with each of
+its parts within its budget: SRAM leads up to 45.5 ps, each lane's registers
+14.0 ps, the strip's trees 22.4 ps and the taps 7.5 ps at SS. The lane
+outline stays standing at 101.3 x 156.3 um.
 
 .. list-table::
    :header-rows: 1
@@ -403,14 +399,6 @@ standing at 101.3 x 156.3 um.
    * - lane reference SRAM
      - under the window block, because the lane stands
      - beside it in the macro row
-   * - top's share of the lane input budget, setup
-     - six strip inputs of the east lanes at SS, up to -31.7 ps on
-       ``u_lane2/fill_data[54]``, both modes; no flat violation
-     - 0 or more
-   * - top's field SRAMs' clock lead over their registers
-     - 55.2 ps at SS on ``u_field.u_field3.u_macro`` (40.1 TT, 31.9 FF); the
-       skew as a whole 74.9 ps
-     - 50 ps of the 100 ps skew budget
 
 The lane floorplans are described in the run records "Lane: floorplan trial
 toward 53%" and "Lane: lying floorplans at 53%".

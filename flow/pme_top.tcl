@@ -75,10 +75,11 @@ set route_final_full 1
 
 # The fill broadcast's registers in a fence in the middle channel of the strip, between the
 # field SRAM pairs and just north of the clock root. Each of their nets reaches the same pin
-# of all four lanes, whose pins lie 38 to 60 um in from the west and east edges; left to the
-# placer, they sat by the input stream at the west edge (x of 5 to 52 um), and the nets to
-# the east lanes ran 162 um across (build of commit ad2cdc4), past the lanes' input budget
-# (runs/top_fill_fence.rst). From the middle, the far pins are about 70 um away across.
+# of all four lanes, whose fill pins lie 20 to 66 um in from the west and east edges; left
+# to the placer, the registers sat by the input stream (x of 4.6 to 52.3 um), and the nets
+# to the east lanes ran up to 184 um across (build of commit ad2cdc4), past the lanes' input
+# budget. From the middle channel the pins of both sides are 29 to 94 um away across
+# (runs/top_fill_fence.rst).
 set place_fence {fill_*}
 set fence_density 0.4
 set fence_gap 6.0

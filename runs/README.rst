@@ -112,9 +112,13 @@ top, 8dcc337 build        hold pass    stopped                                  
 top, lane budgets at GR   global       -64.8            -770.7             6.4    0         2785  17,436  `top_lane_input_slew`_
 top, lane budgets at GR   detailed     167.1            0.0                -28.7            2785  17,436  `top_lane_input_slew`_
 top, lane budgets at GR   final        109.6            0.0                9.8              2809  17,676  `top_lane_input_slew`_
+top, fill fence           clock tree   65.3             0.0                10.0             2520  15,400  `top_fill_fence`_
+top, fill fence           global       -19.3            -20.8              3.6    0         2723  17,210  `top_fill_fence`_
+top, fill fence           detailed     120.4            0.0                -28.8            2723  17,210  `top_fill_fence`_
+top, fill fence           final        50.3             0.0                7.4              2756  17,536  `top_fill_fence`_
 ========================  ===========  ===============  =================  =====  ========  ====  ======  ========================
 
-The global-route row of the build with lane budgets at global route times the lane inputs against those budgets, which the other rows of that stage do not. From the routed rows on, slack is with propagated clocks; the extracted row
+The global-route rows of the build with lane budgets at global route and of the fill fence time the lane inputs against those budgets, which the other rows of that stage do not. From the routed rows on, slack is with propagated clocks; the extracted row
 uses our own extraction with the platform's rules, and hold there is the FF
 corner's. The lane's whole sign-off run is in ``runs/signoff.csv``, and the
 top's clock tree in `top_clock_tree`_.
@@ -154,6 +158,7 @@ macros rather than by the 53% utilization (see `lane_reference_sram`_).
 .. _lane_sram_clock_tune: lane_sram_clock_tune.rst
 .. _clock_trims_and_hold_budget: clock_trims_and_hold_budget.rst
 .. _top_lane_input_slew: top_lane_input_slew.rst
+.. _top_fill_fence: top_fill_fence.rst
 .. _top_scan_enable: top_scan_enable.rst
 .. _check_floorplan_failure: check_floorplan_failure.rst
 .. _patch_width: patch_width.rst

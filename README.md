@@ -23,17 +23,17 @@ constraints in [doc/constraints.rst](doc/constraints.rst), the clock tree in
 ## Status
 
 **The design is not signed off at either level.** Every figure below comes
-from one build folder, called the build of commit ad2cdc4, unless its row
+from one build folder, called the build of commit 31a84ec, unless its row
 names another. Its lane is the lane of the build of commit ac5748c, copied
 in: every lane stage's script reads as before for the lane, and its three
 Liberty views in `views/` are byte for byte those of that build. Its top ran
-at 10 threads from the clock stage of the build of commit 8dcc337 (synthesis
-to the clock tree at 10 threads on scripts that are unchanged for them),
-through global route, detailed route and the ECO passes on commit d13ee67,
-and the slew stage, final database, GDS and views on commit ad2cdc4. Then
-`signoff` with `--record`: the lane's on commit d13ee67, the top's on commit
-ad2cdc4, and our own checks on that folder
-([runs/top_lane_input_slew.rst](runs/top_lane_input_slew.rst)).
+at 10 threads on the synthesis, floorplan, scan swap and grid of the build of
+commit 8dcc337 (scripts unchanged for those stages), from global placement
+through the first ECO pass on commit 9de3145, and from the second ECO pass
+on commit 31a84ec. Then `signoff` with `--record`: the lane's on commit
+d13ee67 (the build of commit ad2cdc4, same lane), the top's on commit
+31a84ec, and our own checks on that folder
+([runs/top_fill_fence.rst](runs/top_fill_fence.rst)).
 
 - **The lane** ends SIGNOFF OPEN with 28 checks passed; its only open item is
   the die-area goal (15,837 um2 against 13,000), since the lane stands at
@@ -43,44 +43,29 @@ ad2cdc4, and our own checks on that folder
 - **The top** ends SIGNOFF OPEN with 26 checks passed, open on the static
   IR drop (a `tool:` row, 4.70% VDD and 4.71% VSS again), the lane's open
   verdict (`levels`) and the die-area goal (87,165 um2 against 82,100);
-  setup, hold, clock slew and data slew pass in both modes at every corner,
-  and the slew check now covers the lanes' input pins. A first run on the
-  build before its last stage failed the slew check on one pin (330.5 ps at
-  SS), which the slew stage of commit ad2cdc4 mended.
-- Our own checks meet on flat timing across both levels, tap spread,
-  insertion, the clock skew over every flop and SRAM at every corner (74.9 ps
-  at SS, 61.0 at TT, 52.7 at FF), each lane's registers and the strip's trees
-  within their 30 ps, hold buffers, SLVT, idle power, the IR sum, the lane's
-  Liberty against the lane, scan shift through every chain and the
-  four-state run. The lane budgets hold on the hold side everywhere, but the
-  top's share of setup misses on six strip inputs of the east lanes at SS, by
-  up to 31.7 ps (no flat violation; -11.2 ps on one pin before). Our other
-  figures that miss: the lane's start
-  utilization (31.2% against 53%), and the top's field SRAMs' lead, 55.2 ps
-  at SS against 50 (new; 48.4 ps on the build of commit ac5748c).
+  setup (+55.7 ps at the output `out_valid`, +141.3 ps register to register), hold, clock slew and data slew pass in both modes at
+  every corner, the lanes' input pins included.
+- Our own checks meet on flat timing across both levels, the lane budgets in
+  all four placements, both modes and every corner, tap spread, insertion,
+  the clock skew over every flop and SRAM at every corner (60.7 ps at SS,
+  51.8 at TT, 47.5 at FF) with every part of its budget (SRAM leads, each
+  lane's registers, the strip's trees, the taps), hold buffers, SLVT, idle
+  power, the IR sum, the lane's Liberty against the lane, scan shift through
+  every chain and the four-state run. Our one figure that misses is the
+  lane's start utilization (31.2% against 53%).
 
-The changes since the build of commit ac5748c, whose figures the README had
-given ([runs/top_lane_input_slew.rst](runs/top_lane_input_slew.rst)):
+The changes since the build of commit ad2cdc4, whose figures the README had
+given ([runs/top_fill_fence.rst](runs/top_fill_fence.rst)):
 
-- A 320 ps slew limit on the top design in its SDC (commit 0c0f826), so that
-  every repair and check of the top, sign-off's too, holds the lanes' input
-  pins, whose views carry no limit: none of the 892 lane input pins is over
-  320 ps at SS now (a probe; worst 267.5 ps on `u_lane3/cur_offset[1]`),
-  against 102 up to 636.6 ps. Global route runs the top's `repair_design` on
-  placement parasitics inside the incremental route, since on global-route
-  parasitics it stopped the router (GRT-0183).
-- The repeaters that the limit brings made the lanes' strip inputs slower,
-  since the incremental router laid their nets on M2 and M3. Global route now
-  holds each lane input to its budget before its repairs and ends with a
-  route of every net from scratch (commit 5d900aa).
-- The clock trim takes a step below the taps for any cell with a register
-  past the goal, keeps a slower flavour only within 60 ps of clock slew, and
-  runs a third time, on flavours alone, after the first ECO's clock sizing
-  (commit 8dcc337): the strip's trees spread over 25.8 ps at SS, against
-  37.6 ps.
-- A last scripted stage sizes the driver of any pin still over its slew
-  limit (commit ad2cdc4): one `AND4x1` became an `AND4x2`, and sign-off's
-  slew check, which failed on that pin at 330.5 ps, passes.
+- Global placement of the top fences the fill broadcast's 141 registers in
+  the strip's middle channel (commit 9de3145). By the west edge, where the
+  placer had put them, their nets ran up to 184 um across to the east lanes,
+  and six strip inputs missed the top's share of the lane budget at SS, by up
+  to 31.7 ps; now every strip input holds it, the top's share of setup by +18.8 ps at SS at worst.
+- The top's second ECO pass sizes each field SRAM's clock buffer to a 40 ps
+  lead at SS on the extracted wires (commit 9de3145; commit 31a84ec keeps the
+  step off the lanes, which the first run of that stage had taken for SRAMs):
+  the top's SRAM lead is 45.5 ps at SS in the flat check, against 55.2 ps.
 
 Release 1.0 is commit 4b5f4be, signed off at neither level; its figures and
 exit reports are in [runs/top_release_build.rst](runs/top_release_build.rst).
@@ -88,33 +73,33 @@ Every miss is in [signoff/pending](signoff/pending) with its figure and cause.
 
 ## Targets and results
 
-Each figure is from the build of commit ad2cdc4 (`signoff` with `--record`,
-the lane's on commit d13ee67 and the top's on commit ad2cdc4, our own checks
+Each figure is from the build of commit 31a84ec (`signoff` with `--record`,
+the lane's on commit d13ee67 and the top's on commit 31a84ec, our own checks
 on its build folder) unless the row says otherwise; the function checks ran on the current RTL. Slack is signoff's,
 after extraction, at every mode and corner.
 
 | target | specification | measured | from |
 |---|---|---|---|
 | core clock, lane | 1176 ps, every mode and corner | setup +29.6 ps (func SS, register to register, `read_swap` to `target_patch[162]`; +47.3 ps from `fill_data_q[35]` to `scan_out[2]`), hold +15.2 ps SS, +12.2 TT, +9.5 FF; output hold at FF +20.3 ps at 1 fF; shift +2151.3 / +9.5 ps | signoff, lane |
-| core clock, top | 1176 ps, every mode and corner | setup +111.9 ps (func SS, `out_ready` to a clock gate's enable); hold +10.4 ps SS, +11.9 TT, +10.1 FF in both modes; shift setup +2405.9 ps | signoff, top |
-| flat timing across both levels | no violation | setup +29.6 ps (func SS), +263.7 TT, +345.8 FF; hold +10.4 ps SS, +11.9 TT, +9.5 FF, the same in `shift` | `make flat-timing` |
-| lane budgets in four placements | each side within its budget | missed at SS, in both modes, on the top side's setup share of six strip inputs of the east lanes, up to 31.7 ps on `u_lane2/fill_data[54]` (flat setup slack of the strip inputs +516.3 ps or more, no violation; -11.2 ps on one pin on the build of commit ac5748c); top side hold +12.8 ps SS, +19.4 TT, +18.0 FF; lane side setup +62.3 ps at SS, hold +9.8 ps at FF | `make boundary-timing` ([record](runs/top_lane_input_slew.rst)) |
+| core clock, top | 1176 ps, every mode and corner | setup +141.3 ps register to register (func SS, `ctl_reverse` to `ctl_row[23]`) and +55.7 ps at an output (`u_core_reset.u_second` to `out_valid`; +109.7 ps on the build of commit ad2cdc4); hold +22.4 ps SS, +16.7 TT, +9.7 FF in both modes (FF: `u_field.ram_write_data[63]` to `u_field0`'s `wd_in[63]`); shift setup +2483.0 ps | signoff, top |
+| flat timing across both levels | no violation | setup +29.6 ps (func SS), +236.3 TT, +333.9 FF; hold +15.2 ps SS, +12.2 TT, +9.5 FF, the same in `shift` | `make flat-timing` |
+| lane budgets in four placements | each side within its budget | held in both modes at every corner: top side setup +18.8 ps at SS (`u_lane2`'s strip inputs; -31.7 ps on `u_lane2/fill_data[54]` on the build of commit ad2cdc4), +115.2 TT, +159.7 FF; top side hold +11.2 ps SS, +16.8 TT, +19.1 FF; lane side setup +63.5 ps at SS, hold +15.1 ps at FF | `make boundary-timing` ([record](runs/top_fill_fence.rst)) |
 | steady throughput | at least 485.5 Mpixel/s | 486.04 Mpixel/s | signoff bench, run `workload` |
 | whole-pass throughput | at least 484.0 Mpixel/s | 484.75 Mpixel/s | signoff bench, run `workload` |
 | lane cells | about 21,000 (ceiling 42,000) | 15,324 synthesized, 17,840 routed | signoff, lane |
-| top cells | about 13,500 (ceiling 27,000) | 13,838 synthesized, 17,676 routed | signoff, top |
+| top cells | about 13,500 (ceiling 27,000) | 13,838 synthesized, 17,536 routed | signoff, top |
 | lane start utilization | 53% | 31.2% (missed) | `make physical-targets`, lane floorplan trials |
 | die area | lane at most 13,000 um2, top at most 82,100 um2 | lane 15,837, top 87,165 (missed) | signoff goals |
 | lane outline | 1.4:1, about 95 x 133 um | 101.3 x 156.3 um, 1.54:1 | signoff, lane |
 | die | about 205 x 370 um | 209.1 x 416.9 um | signoff, top |
-| tap spread | at most 15 ps | 6.8 ps SS, 3.7 TT, 5.4 FF | `make clock-targets` |
-| insertion delay | at most 595 ps | 525.4 ps SS, 400.1 TT, 328.8 FF | `make clock-targets` |
-| clock skew, flops and SRAMs | at most 100 ps | 74.9 ps SS, 61.0 TT, 52.7 FF; flops alone 33.4 ps at SS. Budget parts at SS: SRAM lead 45.2 ps in the lanes and 55.2 ps at the top's field SRAMs (50; over; 40.1 TT, 31.9 FF), tap spread 6.8 (15), each lane's registers 14.0 ps (30; 22.9 TT, 27.8 FF), the strip's trees 25.8 ps (30; 22.2 TT, 21.9 FF). On the build of commit ac5748c: 74.0 ps at SS, strip 37.6 ps, top SRAM lead 48.4 ps | `make clock-targets` ([record](runs/top_lane_input_slew.rst)) |
-| clock slew at register pins | at most 60 ps at TT | top: worst 45.9 ps; lane 20.9 ps | signoff clocks |
-| data slew | at most 320 ps | top: worst 297.9 ps at SS, now with the lanes' input pins held to 320 ps by the top's SDC (none over; 267.5 ps at worst by a probe, against 636.6 ps on the build of commit ac5748c); lane 264.0 ps (both signoff) | signoff electrical, [record](runs/top_lane_input_slew.rst) |
-| hold buffers | under 10% of cell area | lane 5.4% (1,686 cells, 122.9 of 2,272.6 um2), top 7.0% (1,940 cells, 197.8 of 2,808.6 um2) | `make physical-targets` |
-| SLVT share | at most 25% of cells | lane 8.7%, top 5.9% | `make physical-targets` |
-| idle standard-cell power | at most 15% of full load | 4.7% (1.250 of 26.581 mW at TT) | `make idle-power` |
+| tap spread | at most 15 ps | 7.5 ps SS, 1.6 TT, 5.7 FF | `make clock-targets` |
+| insertion delay | at most 595 ps | 515.9 ps SS, 393.5 TT, 324.4 FF | `make clock-targets` |
+| clock skew, flops and SRAMs | at most 100 ps | 60.7 ps SS, 51.8 TT, 47.5 FF; flops alone 27.0 ps at SS. Budget parts at SS: SRAM lead 45.2 ps in the lanes and 45.5 ps at the top's field SRAMs (50; 33.8 TT, 27.3 FF), tap spread 7.5 (15), each lane's registers 14.0 ps (30; 22.9 TT, 27.8 FF), the strip's trees 22.4 ps (30; 20.8 TT, 19.9 FF). On the build of commit ad2cdc4: 74.9 ps at SS, top SRAM lead 55.2 ps | `make clock-targets` ([record](runs/top_fill_fence.rst)) |
+| clock slew at register pins | at most 60 ps at TT | top: worst 49.6 ps; lane 20.9 ps | signoff clocks |
+| data slew | at most 320 ps | top: worst 284.6 ps at SS, the lanes' input pins held to 320 ps by the top's SDC (none over; 256.0 ps at worst on `u_lane3/cur_offset[0]` by a probe); lane 264.0 ps (both signoff) | signoff electrical, [record](runs/top_lane_input_slew.rst) |
+| hold buffers | under 10% of cell area | lane 5.4% (1,686 cells, 122.9 of 2,272.6 um2), top 7.2% (1,939 cells, 197.8 of 2,755.9 um2) | `make physical-targets` |
+| SLVT share | at most 25% of cells | lane 8.7%, top 4.4% | `make physical-targets` |
+| idle standard-cell power | at most 15% of full load | 4.7% (1.246 of 26.675 mW at TT) | `make idle-power` |
 | static IR drop | 0.5% lane, 2.0% top, 2.5% together | lane 0.35% VDD, 0.30% VSS; top 4.70% VDD, 4.71% VSS by signoff (open, `tool:`); top 0.76% VDD, 1.71% VSS with the lanes' current along their straps, 1.10% and 2.06% with the lane | signoff ir, `make ir-sum` ([record](runs/top_ir_spread.rst)) |
 | lane Liberty against the lane | within 5 ps or 3% | all 938 arcs within at each corner; worst -6.57 ps at SS (`win_offset[1]`), -4.86 TT, -3.96 FF | `make liberty-check` on the build of commit ac5748c, whose lane this is |
 | hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels, with a manifest | 67 files; both LEFs match their GDS; the lane Liberty matches the committed views and the lane's own timing at every corner | `make handoff` |
@@ -140,12 +125,15 @@ registers within the skew budget's 30 ps at every corner, by a flavour trim
 on the extracted wires. At the top: the
 scripted H-tree with three trim passes after routing, which bring the tap
 spread within 15 ps and the strip's trees within their 30 ps at every
-corner; timing in every mode and corner, flat and in signoff; clock slew at
-TT and data slew, the lanes' input pins included; the clock skew over every
-flop and SRAM at SS, TT and FF; hold buffers under 10%; insertion delay, SLVT
-share, idle power, our IR sum and the four-state run; the lane budgets on the
-hold side in all four placements, both modes and every corner, by a minimum
-delay at each strip input's hold budget point in the ECO.
+corner; the field SRAMs' clock lead within its 50 ps, by a sizing of their
+clock buffers on the extracted wires; timing in every mode and corner, flat
+and in signoff; clock slew at TT and data slew, the lanes' input pins
+included; the clock skew over every flop and SRAM at SS, TT and FF; hold
+buffers under 10%; insertion delay, SLVT share, idle power, our IR sum and
+the four-state run; the lane budgets on both sides in all four placements,
+both modes and every corner, with the fill broadcast's registers fenced in
+the strip's middle channel and each strip input held to its budget point by
+the top's global route and ECO.
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
@@ -153,26 +141,11 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   takes each lane's 45.8 mW at one node although the lane's abstract shows
   all its straps; a `tool:` row, tried again on this build. Our own check
   spreads the current along the straps: 0.76% VDD and 1.71% VSS at the top,
-  2.06% with the lane against 2.5%
+  1.10% and 2.06% with the lane's 0.35% against 2.5%
   ([runs/top_ir_spread.rst](runs/top_ir_spread.rst)). In a top run started
   before the lane's run had written its report, the same check took each lane
   at 0 W and passed at 0.59%; the figures here are from a run after the
   lane's.
-- The top's share of the setup budget on six strip inputs of the east lanes
-  at SS, in both modes: up to 31.7 ps short on `u_lane2/fill_data[54]`
-  (flat timing has no violation; -11.2 ps on one pin on the build of commit
-  ac5748c). The fill data's registers sit by the west edge and each net
-  forks to all four lanes; since the lanes' input pins are held to 320 ps,
-  `repair_design` puts repeaters on those nets, and the global router lays
-  their short nets on M2 and M3. Setting the budgets at global route and a
-  last route of every net from scratch took the worst from -141.9 ps (the
-  ECO of the build of commit 8dcc337) to -31.7 ps; registers nearer the
-  middle, or one for each side of the die, were not tried.
-- The top's field SRAMs lead the registers that drive them by up to 55.2 ps
-  at SS, against the 50 ps that the skew budget gives a lead (48.4 ps on the
-  build of commit ac5748c). Their drivers' mean arrival rose by about 10 ps,
-  most likely through the trim's slower steps below the taps, which leave the
-  SRAMs out; not traced further or mended.
 - The lane's 53% start, its 1.4:1 lying outline and both die-area goals. The
   standing block reaches about 45% and does not route
   ([runs/lane_floorplan_trial.rst](runs/lane_floorplan_trial.rst)), and two
@@ -185,21 +158,29 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   [tb/README.rst](tb/README.rst).
 
 Weaknesses found, not misses: hold at FF ends at +9.5 ps in the lane and in
-flat timing, and +10.1 ps at the top, at the flow's 10 ps margin. The top's
-second ECO pass stopped its setup repair on a net without global routes
-(RSZ-0074) and ran it again without buffering, which mended nothing of the
-budget misses above. The new slew stage picks the next drive of a cell's
-family by name and width; the build ran it before the flow's dont-use cells
-were barred from the choice (commit fc771cc), and the cell it took, `AND4x2`,
-is not one. The lane's trim slowed its early groups, so its latency at SS
-went from 238.4 to 248.2 ps and its ECO added 102 hold buffers, against 34.
-The lane's SRAM clock sizing measures each lead against the lane's own
-registers, where the flat check also counts the top's registers behind the
-lane's inputs (within 1.3 ps for the window SRAMs and 5.2 ps for the
-reference SRAM on the lane of commit c49cca4). A routed stage can stop on a
-pin without access and run again: the lane's hold ECO did so once in the
-build of commit ac5748c (`u_reference.held_beat[0]`, a scan input) and the
-top's first trim once in this build (`u_field.u_channel3.word[81]`).
+flat timing, and +9.7 ps at the top (on `u_field0`'s write data, where the
+shorter SRAM lead takes hold margin), at or just under the flow's 10 ps
+margin; the top's second ECO pass began its hold repair at +6.1 ps there,
+and `repair_timing -hold` kept none of its buffers (RSZ-0064). The top's SRAM
+sizing chose each buffer on the extraction before its pass (leads of 39.5 to
+40.5 ps at SS); the flat check at the end reads 39.7 to 45.5 ps, after the
+pass's reroute of the buffers' nets, within the room that the 40 ps target
+leaves. Its first run in
+this build took the lanes' clock pins for SRAM clock pins and made the four
+H-tree tap buffers `BUFx2`; commit 31a84ec bars macros other than SRAMs, and
+the stage ran again before anything was measured on it. The fence holds the
+fill registers only through global placement: the placer's region crashed
+`check_placement` in detailed placement, so the flow takes it off before
+legalization, which moved the registers by up to 2 um out of its box. The
+lane's trim slowed its early groups, so its latency at SS went from 238.4 to
+248.2 ps and its ECO added 102 hold buffers, against 34. The lane's SRAM
+clock sizing measures each lead against the lane's own registers, where the
+flat check also counts the top's registers behind the lane's inputs (within
+1.3 ps for the window SRAMs and 5.2 ps for the reference SRAM on the lane of
+commit c49cca4). A routed stage can stop on a pin without access and run
+again: the lane's hold ECO did so once in the build of commit ac5748c
+(`u_reference.held_beat[0]`, a scan input) and the top's first ECO once in
+this build (`u_stream_in.queue_data[0][121]`, a scan input).
 
 ## RTL freeze
 
@@ -294,7 +275,11 @@ minutes; the top's global route took 23, detailed route 23, first trim 13 and it
 passes 21 and 15. In the build of commit ad2cdc4 (the top from its clock stage at 10
 threads, beside a lane sign-off run during its detailed route) the top's global route took
 19 minutes, detailed route 21, the first trim 15 in two runs (the first stopped on a pin
-without access), the ECO passes 17 and 18, and the slew stage 11. `make handoff` then collects both levels' views with a manifest,
+without access), the ECO passes 17 and 18, and the slew stage 11. In the build of commit 31a84ec (the
+top from global placement at 10 threads, nothing beside it) global placement took 1.5
+minutes, the clock stage 3.5, global route 22, detailed route 21, the first trim 12, the
+ECO passes 39 in two runs (the first stopped on a pin without access) and 19, and the
+slew stage 1. `make handoff` then collects both levels' views with a manifest,
 and `make liberty-check` and `make boundary-timing` give the lane's Liberty
 against the lane and the lane budgets in the four placements.
 

@@ -220,10 +220,12 @@ R18 to R22 came from reading that revision.
        the taps.
      - ``make clock-targets`` on the routed top at SS, TT and FF, which now
        reports each part, the trim step ``flow/clock_trim.tcl`` and, below
-       each lane's pin, the lane's trim ``flow/register_clock_trim.tcl``. On
-       the build of commit ac5748c each lane's registers spread over 14.0 ps
-       at SS and the strip's trees over 37.6 ps, which is open
-       (``signoff/pending``).
+       each lane's pin, the lane's trim ``flow/register_clock_trim.tcl``, and
+       the top's SRAM clock sizing in its second ECO pass. On the build of
+       commit 31a84ec every part meets at SS, TT and FF: at SS the SRAM
+       leads reach 45.5 ps, each lane's registers spread over 14.0 ps, the
+       strip's trees over 22.4 ps and the taps over 7.5 ps, and the skew is
+       60.7 ps (``runs/top_fill_fence.rst``).
    * - R22
      - serious
      - The IR split assumed about 26 mW a lane, and the lane measures

@@ -368,41 +368,64 @@ ci-early-lane: $(LANE)/5_gplace.odb
 ci-early-top: $(TOP)/1_synth.v
 	signoff run signoff/pme_top.toml --early $(TOP)/1_synth.v -j 2 --out $(CI)/pme_top.early
 
-# Our own checks of targets that signoff does not measure, on the routed levels
+# Our own checks of targets that signoff does not measure, on the routed levels. Each exits
+# non-zero on a target missed that no row of signoff/pending names, and each session's verdict
+# file is written only when it passes, so a failed session runs again.
 CHECKS ?= $(BUILD)/checks
 CORNERS := SS TT FF
 LANE_VIEWS := $(foreach corner,$(CORNERS),$(LANE)/views/pme_lane_$(corner).lib)
-FLAT_INPUTS := $(TOP)/final.odb $(LANE_VIEWS) scripts/flat_timing.tcl $(CONSTRAINTS)
+VERDICT_INPUTS := scripts/own_verdict.tcl signoff/pending
+FLAT_INPUTS := $(TOP)/final.odb $(LANE_VIEWS) scripts/flat_timing.tcl $(CONSTRAINTS) $(VERDICT_INPUTS)
 export CHECKS_DIR := $(abspath $(CHECKS))
 
-.PHONY: flat-timing clock-targets physical-targets idle-power ir-sum
+# Log, verdict pattern and verdict file of a session that has just run; its status is in $status
+define verdict
+	grep -h '$(2)' $(1); \
+	[ $$status -eq 0 ] || { tail -20 $(1); exit 1; }; \
+	grep -h '$(2)' $(1) > $(3)
+endef
+
+.PHONY: flat-timing scan-enable clock-targets physical-targets idle-power ir-sum
 
 # One sta session a mode and corner, on final.v and final.spef of the top and the lane's views;
 # make -j3 runs three at once
-flat-timing: $(foreach mode,func shift,$(foreach corner,$(CORNERS),$(CHECKS)/flat_timing/flat_$(mode)_$(corner).figures))
+flat-timing: $(foreach mode,func shift,$(foreach corner,$(CORNERS),$(CHECKS)/flat_timing/flat_$(mode)_$(corner).verdict))
 
-$(CHECKS)/flat_timing/flat_%.figures: $(FLAT_INPUTS)
+$(CHECKS)/flat_timing/flat_%.verdict: $(FLAT_INPUTS)
 	@mkdir -p $(CHECKS)/flat_timing
 	@SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) sta -no_init -no_splash -exit \
-	  scripts/flat_timing.tcl > $(CHECKS)/flat_timing/flat_$*.log 2>&1 || { tail -20 $(CHECKS)/flat_timing/flat_$*.log; exit 1; }
-	@grep -h '^flat timing' $(CHECKS)/flat_timing/flat_$*.log
+	  scripts/flat_timing.tcl > $(CHECKS)/flat_timing/flat_$*.log 2>&1; status=$$?; \
+	  $(call verdict,$(CHECKS)/flat_timing/flat_$*.log,^flat timing,$@)
 
-clock-targets: $(foreach corner,$(CORNERS),$(CHECKS)/flat_timing/clock_targets_$(corner).figures)
+# scan_en in shift, left free from the port, at the lane alone and on the flat top
+scan-enable: $(foreach level,pme_lane pme_top,$(foreach corner,$(CORNERS),$(CHECKS)/scan_enable/scan_enable_$(level)_$(corner).verdict))
 
-$(CHECKS)/flat_timing/clock_targets_%.figures: $(FLAT_INPUTS) scripts/clock_targets.tcl
+$(CHECKS)/scan_enable/scan_enable_pme_lane_%.verdict: $(LANE)/views/pme_lane_%.lib scripts/scan_enable.tcl $(CONSTRAINTS) $(VERDICT_INPUTS)
+	@mkdir -p $(CHECKS)/scan_enable
+	@LEVEL=pme_lane CORNER=$* sta -no_init -no_splash -exit scripts/scan_enable.tcl \
+	  > $(CHECKS)/scan_enable/scan_enable_pme_lane_$*.log 2>&1; status=$$?; \
+	  $(call verdict,$(CHECKS)/scan_enable/scan_enable_pme_lane_$*.log,^scan enable,$@)
+
+$(CHECKS)/scan_enable/scan_enable_pme_top_%.verdict: $(FLAT_INPUTS) scripts/scan_enable.tcl
+	@mkdir -p $(CHECKS)/scan_enable
+	@LEVEL=pme_top CORNER=$* sta -no_init -no_splash -exit scripts/scan_enable.tcl \
+	  > $(CHECKS)/scan_enable/scan_enable_pme_top_$*.log 2>&1; status=$$?; \
+	  $(call verdict,$(CHECKS)/scan_enable/scan_enable_pme_top_$*.log,^scan enable,$@)
+
+clock-targets: $(foreach corner,$(CORNERS),$(CHECKS)/flat_timing/clock_targets_$(corner).verdict)
+
+$(CHECKS)/flat_timing/clock_targets_%.verdict: $(FLAT_INPUTS) scripts/clock_targets.tcl
 	@mkdir -p $(CHECKS)/flat_timing
-	@CORNER=$* sta -no_init -no_splash -exit scripts/clock_targets.tcl > $(CHECKS)/flat_timing/clock_targets_$*.log 2>&1 \
-	  || { tail -20 $(CHECKS)/flat_timing/clock_targets_$*.log; exit 1; }
-	@grep -h '^tap_spread_ps\|^insertion_max_ps\|^skew_ps' $(CHECKS)/flat_timing/clock_targets_$*.txt | sed 's/^/$*: /'
+	@CORNER=$* sta -no_init -no_splash -exit scripts/clock_targets.tcl > $(CHECKS)/flat_timing/clock_targets_$*.log 2>&1; \
+	  status=$$?; $(call verdict,$(CHECKS)/flat_timing/clock_targets_$*.log,^[a-z_]*_ps .*target\|^clock targets,$@)
 
-physical-targets: $(LANE)/final.odb $(TOP)/final.odb scripts/physical_targets.tcl
-	@mkdir -p $(CHECKS)
-	@for level in pme_lane pme_top; do \
-	  DESIGN=$$level FIGURES=$(CHECKS)/$$level/physical_targets.figures openroad -threads $(THREADS) -no_init -exit \
-	    scripts/physical_targets.tcl > $(CHECKS)/physical_targets_$$level.log 2>&1 \
-	    || { tail -20 $(CHECKS)/physical_targets_$$level.log; exit 1; }; \
-	  sed -n '/^physical targets/,/^excluded/p' $(CHECKS)/physical_targets_$$level.log; \
-	done
+physical-targets: $(CHECKS)/pme_lane/physical_targets.verdict $(CHECKS)/pme_top/physical_targets.verdict
+
+$(CHECKS)/%/physical_targets.verdict: $(BUILD)/%/final.odb scripts/physical_targets.tcl $(VERDICT_INPUTS)
+	@mkdir -p $(CHECKS)/$*
+	@DESIGN=$* FIGURES=$(CHECKS)/$*/physical_targets.figures openroad -threads $(THREADS) -no_init -exit \
+	  scripts/physical_targets.tcl > $(CHECKS)/physical_targets_$*.log 2>&1; status=$$?; \
+	  $(call verdict,$(CHECKS)/physical_targets_$*.log,^[a-z_]* [0-9.]* (.*\|^physical targets,$@)
 
 idle-power: $(TOP)/final.odb $(LANE)/views/pme_lane_TT.lib scripts/idle_power.py scripts/idle_power.tcl tb/pme_tb.sv
 	python3 scripts/idle_power.py --threads $(THREADS) --work $(CHECKS)/idle_power
@@ -415,7 +438,8 @@ include flow/boundary.mk
 # Full sign-off: both levels to GDS, the lane first, then signoff and our own checks.
 # Failures are reported at the end, so one miss does not hide the others.
 SIGNOFF_OUT := $(BUILD)/signoff
-OWN_CHECKS := scan-sim four-state flat-timing clock-targets physical-targets idle-power ir-sum
+OWN_CHECKS := scan-sim four-state flat-timing boundary-timing scan-enable clock-targets physical-targets \
+  idle-power ir-sum
 
 .PHONY: signoff signoff-lane signoff-top own-checks
 signoff: $(LANE)/final.gds lane-views $(TOP)/final.gds top-views

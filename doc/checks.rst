@@ -2,31 +2,55 @@ Checks beyond sign-off
 ======================
 
 ``signoff`` judges each level on its own. It times the top on the lane's
-Liberty view, counts the top's clock tree without the lanes, and has no bar
-for several of the targets in this specification. We check those targets
-with our own scripts, which only read the flow's outputs and write their
-figures under ``build/checks``. A missed target is reported as missed and the
-script still exits 0. A missing input, a report that can't be read or a group
-with no path makes the script exit non-zero.
+Liberty view, counts the top's clock tree without the lanes, holds ``scan_en``
+constant in both modes, and has no bar for several of the targets in this
+specification. We check those targets with our own scripts, which only read
+the flow's outputs and write their figures under ``build/checks``.
 
-=====================  ==============================  ====================  ==========================
-target                 limit                           make target           script
-=====================  ==============================  ====================  ==========================
-setup and hold, flat   no negative slack, every        ``flat-timing``       ``scripts/flat_timing.tcl``
-                       mode and corner
-tap and lane pin       at most 15 ps                   ``clock-targets``     ``scripts/clock_targets.tcl``
+Each script prints every figure with ``met`` or ``missed`` and exits non-zero
+when a target is missed, unless ``signoff/pending`` has a row for that miss.
+Such a row starts with the key in the table below, and the miss is then
+printed as ``missed, pending KEY``. A missing input, a report that can't be
+read or a group with no path also makes the script exit non-zero. Every
+target rule of the Makefile writes a ``.verdict`` file only when its session
+passes, so a failed session runs again at the next ``make``. ``make signoff``
+runs every check with ``make -k``, so one failure does not hide another.
+
+=====================  ==============================  ====================  ===========================
+target                 limit                           make target           pending key
+=====================  ==============================  ====================  ===========================
+setup and hold, flat   no negative slack, every        ``flat-timing``,      ``pme_top_flat_timing``
+                       mode and corner                 ``boundary-timing``
+lane budgets           each side within its budget,    ``boundary-timing``   ``pme_top_lane_budgets``
+                       four placements
+``scan_en`` in shift   every SE pin timed, no          ``scan-enable``       ``pme_lane_scan_enable``,
+                       negative slack                                        ``pme_top_scan_enable``
+tap and lane pin       at most 15 ps                   ``clock-targets``     ``pme_top_tap_spread``
 spread
-insertion delay        at most 595 ps                  ``clock-targets``     ``scripts/clock_targets.tcl``
-skew                   at most 100 ps                  ``clock-targets``     ``scripts/clock_targets.tcl``
-lane start             53% (within 2 points)           ``physical-targets``  ``scripts/physical_targets.tcl``
+insertion delay        at most 595 ps                  ``clock-targets``     ``pme_top_insertion_delay``
+skew                   at most 100 ps                  ``clock-targets``     ``pme_top_skew``
+SRAM lead              at most 50 ps                   ``clock-targets``     ``pme_top_sram_lead``,
+                                                                             ``pme_lane_sram_lead``
+register spread        at most 30 ps in a lane and     ``clock-targets``     ``pme_lane_register_spread``,
+                       in the strip                                          ``pme_top_strip_spread``
+lane start             53% (within 2 points)           ``physical-targets``  ``pme_lane_utilization``
 utilization
-hold buffers           under 10% of cell area          ``physical-targets``  ``scripts/physical_targets.tcl``
-SLVT share             at most 25% of cells            ``physical-targets``  ``scripts/physical_targets.tcl``
-idle power             at most 15% of full load        ``idle-power``        ``scripts/idle_power.py``
+hold buffers           under 10% of cell area          ``physical-targets``  ``LEVEL_hold_buffers``
+SLVT share             at most 25% of cells            ``physical-targets``  ``LEVEL_slvt_share``
+idle power             at most 15% of full load        ``idle-power``        ``pme_top_idle_power``
                        (standard cells)
-static drop            lane and top at most 2.5%       ``ir-sum``            ``scripts/ir_sum.py``
-                       together
-=====================  ==============================  ====================  ==========================
+static drop            lane 0.5%, top 2.0%, together   ``ir-sum``            ``pme_lane_ir_drop``,
+                       2.5%                                                  ``pme_top_ir_drop``,
+                                                                             ``pme_top_ir_sum``
+=====================  ==============================  ====================  ===========================
+
+The scripts are ``scripts/flat_timing.tcl``, ``scripts/boundary_timing.tcl``,
+``scripts/scan_enable.tcl``, ``scripts/clock_targets.tcl``,
+``scripts/physical_targets.tcl``, ``scripts/idle_power.py`` and
+``scripts/ir_sum.py``. They share the verdict in ``scripts/own_verdict.tcl``
+and ``scripts/own_verdict.py``, which ``scripts/check_floorplan.tcl`` uses for
+its own pending rows too. The SRAM lead and the register spreads are the parts
+of the skew budget in the clock tree document.
 
 Flat timing
 -----------
@@ -55,11 +79,21 @@ handoff groups (a lane's winner into the handoff registers, and those registers
 into the next lane). The worst paths of each group are written to
 ``build/checks/flat_timing/flat_MODE_CORNER.rpt``.
 
-In ``shift``, ``scan_en`` holds every ICG's SE pin at 1, and OpenSTA then passes
-no clock edge through the gate, which would leave nearly every register
-untimed. The script sets those SE pins to 0 by case analysis. The clock path
-through a gate is the same arc either way, and only the gate's enable check
-differs.
+In ``shift``, ``scan_en`` is left free from its port, where sign-off holds it
+at 1. Its paths to the SE pins are then timed against the shift budget, and
+the gated clocks pass the ICGs, which a constant 1 on SE would stop in
+OpenSTA. The functional paths are timed at the shift period as well.
+
+Scan enable
+-----------
+
+``scripts/scan_enable.tcl`` times ``scan_en`` in ``shift`` at one corner, with
+the port left free. The lane is read alone, from its hand-off netlist and
+SPEF with ``constraints/pme_lane.sdc``, so its input budget is 2300 ps. The
+top is read flat as above, with an input budget of 2000 ps at its own pin. The
+script finds the SE pin of every scan flop and ICG, and each must be in the
+fan-out of the port and have a setup and a hold slack. It reports the count of
+each kind, the worst setup and hold slack over the SE pins and the worst paths.
 
 Clock tree
 ----------

@@ -21,7 +21,7 @@ file                                      use
 ========================================  ====================================
 
 The flow files differ from the sign-off files in one respect: they leave
-``scan_en`` free. The views files leave ``scan_en`` free as well, so that the
+``scan_en`` free, with a multicycle on its paths in ``func``. The views files leave ``scan_en`` free as well, so that the
 views keep the scan enable's arcs, and they put no driving cell on the clock
 ports, because ``write_timing_model`` would add that cell's delay to every
 arc. Views are written in a session with one corner loaded.
@@ -48,8 +48,15 @@ tree is built, and propagated once ``::clock_tree_built`` is set.
 In the sign-off modes ``scan_en`` is held by case analysis, at 0 in ``func``
 and at 1 in ``shift``. The flow leaves it free (design review, finding R13),
 because held at 1 on the ICGs' ``SE`` pins it would stop every gated clock in
-OpenSTA, and the flow would never see or repair a shift hold path. With
-``scan_en`` free, the flow times the scan enable like any other input.
+OpenSTA, and the flow would never see or repair a shift hold path. In
+``func`` the flow gives paths from ``scan_en`` four periods (4704 ps), which
+leaves 4199 ps from the top's pin to an SE pin and 3899 ps from a lane's,
+with the 470 and 770 ps input delays and the setup uncertainty. The shift
+budget is tighter, 2965 ps at the top and 2665 ps in a lane (5000 ps less
+the 2000 and 2300 ps input delays and the uncertainty), so the flow does not
+hold ``scan_en`` to it. Our own check times ``scan_en`` in ``shift`` on the
+routed design, free from its port, at both levels and every corner (checks
+document, Scan enable).
 
 Where port budgets count from
 -----------------------------
@@ -254,6 +261,14 @@ groups, no disabled arcs and no false path for setup.
      - sign-off SDCs only
      - The scan enable must be 0 in functional use, and it is 1 through a
        whole shift.
+   * - ``set_multicycle_path -setup 4 -hold 3`` from ``scan_en``, both
+       levels
+     - flow SDCs, ``func``
+     - ``scan_en`` only moves in ``shift`` at 5000 ps, and sign-off holds it
+       at 0 in ``func``. Four periods keep the flow from spending buffers on
+       a ``func`` budget. The hold check stays at the launch edge, so shift
+       hold is still repaired. The bound is looser than the shift budget,
+       which our own check times on the routed design.
    * - ``set_max_delay -ignore_clock_latency`` from ``rst_n`` (one ``clk``
        period) and from ``rst_reg_n`` (5000)
      - both

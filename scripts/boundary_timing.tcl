@@ -471,6 +471,7 @@ puts [join $lines "\n"]
 puts ""
 puts [format "boundary timing %s %s: worst setup %.1f ps, hold %.1f ps; top side %.1f / %.1f ps, lane side %.1f / %.1f ps against the budgets; %s, %s" \
   $mode $corner [worst_of $all_rows 5] [worst_of $all_rows 8] [worst_of $all_rows 6] [worst_of $all_rows 9] \
-  [worst_of $all_rows 7] [worst_of $all_rows 10] [expr {$met ? "no violation" : "missed"}] \
-  [expr {$held ? "budgets held in every placement" : "budgets missed"}]]
+  [worst_of $all_rows 7] [worst_of $all_rows 10] "flat slack [own::judge pme_top_flat_timing $met]" \
+  "budgets in every placement [own::judge pme_top_lane_budgets $held]"]
 puts "table in $stem.txt, paths in $stem.rpt"
+own::finish "boundary timing $mode $corner"

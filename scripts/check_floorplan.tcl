@@ -15,25 +15,15 @@ set targets {
 }
 set target [dict get $targets $design]
 
-# Known misses: rows "LEVEL_CHECK reason" in signoff/pending
-set pending {}
-set pending_file [file join [file dirname [info script]] .. signoff pending]
-if {[file exists $pending_file]} {
-  set channel [open $pending_file]
-  foreach line [split [read $channel] "\n"] {
-    if {[regexp "^${design}_(\\S+)\\s+(.+)$" $line -> check reason]} {
-      dict set pending $check $reason
-    }
-  }
-  close $channel
-}
+source [file join [file dirname [info script]] own_verdict.tcl]
 
 set failures 0
 set misses 0
 proc result {name ok detail} {
-  global failures misses pending
-  if {!$ok && [dict exists $pending $name]} {
-    puts [format "%-14s %-4s %s (pending: %s)" $name "MISS" $detail [dict get $pending $name]]
+  global failures misses design
+  set reason [own::pending_reason ${design}_$name]
+  if {!$ok && $reason ne ""} {
+    puts [format "%-14s %-4s %s (pending: %s)" $name "MISS" $detail $reason]
     incr misses
     return
   }

@@ -235,17 +235,19 @@ lappend lines "lane trees: registers and SRAMs against the lane's clock pin, ps"
 lappend lines "SRAM lead: mean of the registers that drive each SRAM, less its clock arrival, ps" \
   [format "%-40s %6s %10s %10s %8s" sram drivers registers sram lead] {*}$lead_rows ""
 
-set verdicts [list tap_spread_ps $tap_spread $tap_spread_target insertion_max_ps $high $insertion_target \
-  skew_ps $skew $skew_target]
+# Figure, value, target and the pending key of a miss
+set verdicts [list tap_spread_ps $tap_spread $tap_spread_target pme_top_tap_spread \
+  insertion_max_ps $high $insertion_target pme_top_insertion_delay skew_ps $skew $skew_target pme_top_skew]
 foreach level [concat top $lanes] {
-  lappend verdicts sram_lead_${level}_ps [tcl::mathfunc::max {*}[dict get $leads $level]] $sram_lead_target
+  lappend verdicts sram_lead_${level}_ps [tcl::mathfunc::max {*}[dict get $leads $level]] $sram_lead_target \
+    [expr {$level eq "top" ? "pme_top_sram_lead" : "pme_lane_sram_lead"}]
 }
 dict for {lane values} $lane_spreads {
-  lappend verdicts lane_spread_${lane}_ps [lindex $values 0] $local_spread_target
+  lappend verdicts lane_spread_${lane}_ps [lindex $values 0] $local_spread_target pme_lane_register_spread
 }
-lappend verdicts strip_spread_ps $strip_spread $local_spread_target
-foreach {name value target} $verdicts {
-  lappend lines [format "%s %.1f (target at most %.0f, %s)" $name $value $target [expr {$value <= $target ? "met" : "missed"}]]
+lappend verdicts strip_spread_ps $strip_spread $local_spread_target pme_top_strip_spread
+foreach {name value target key} $verdicts {
+  lappend lines [format "%s %.1f (target at most %.0f, %s)" $name $value $target [own::judge $key [expr {$value <= $target}]]]
 }
 lappend lines [format "insertion_late_max_ps %.1f (latest late arrival, for reference)" $late_max]
 lappend lines [format "skew_flops_ps %.1f (flops alone, the SRAMs being clocked early on purpose)" $flop_skew]
@@ -320,3 +322,5 @@ puts $handle ""
 puts $handle [join $rows "\n"]
 close $handle
 puts "H-tree table in $work_dir/htree.txt"
+
+own::finish "clock targets $corner"

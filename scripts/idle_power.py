@@ -10,6 +10,8 @@ import re
 import subprocess
 import sys
 
+from own_verdict import Verdicts
+
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 KIT = pathlib.Path("/opt/orfs/flow/platforms/asap7")
 LIB_DIR = KIT / "lib" / "NLDM"
@@ -338,19 +340,20 @@ def main():
     if load <= 0:
         raise PowerError("full-load standard-cell power is not positive")
     share = idle / load
+    verdicts = Verdicts("idle power")
     lines.append(f"idle_share {share:.4f} (standard cells {idle:.3f} of {load:.3f} mW at {args.corner}, "
-                 f"target at most {TARGET}, {'met' if share <= TARGET else 'missed'})")
+                 f"target at most {TARGET}, {verdicts.judge('pme_top_idle_power', share <= TARGET)})")
     print("\n".join(lines))
     (args.work / "idle_power.txt").write_text("\n".join(lines) + "\n")
     (args.work / "idle_power.figures").write_text(
         f"idle_cells_mw {idle:.4f}\nworkload_cells_mw {load:.4f}\nidle_share {share:.4f}\n"
         f"target_met {int(share <= TARGET)}\n")
-    return 0
+    return verdicts.finish()
 
 
 if __name__ == "__main__":
     try:
         sys.exit(main())
-    except PowerError as error:
+    except (PowerError, OSError) as error:
         print(f"idle power: {error}", file=sys.stderr)
         sys.exit(2)

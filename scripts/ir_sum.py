@@ -9,6 +9,8 @@ import pathlib
 import sys
 import tomllib
 
+from own_verdict import Verdicts
+
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 CHECKS = pathlib.Path(os.environ.get("CHECKS_DIR", ROOT / "build/checks"))
 SUM_LIMIT_PCT = 2.5
@@ -93,33 +95,29 @@ def main():
     top = spread_figures(args.top)
 
     # The lane's figure is the worse of its two rails, and it is added to each top rail.
-    misses = []
-    lines = [f"lane {FIGURE} {lane:.3f} (at most {lane_limit:g}; sign-off verdict {lane_verdict}, {args.lane})"]
-    if lane > lane_limit:
-        misses.append("lane")
+    verdicts = Verdicts("ir sum")
+    lines = [f"lane {FIGURE} {lane:.3f} (at most {lane_limit:g}, "
+             f"{verdicts.judge('pme_lane_ir_drop', lane <= lane_limit)}; sign-off verdict {lane_verdict}, {args.lane})"]
     for rail, (drop, where) in top.items():
         total = lane + drop
-        lines.append(f"top {rail} {FIGURE} {drop:.3f} at {where} (at most {top_limit:g}; {args.top})")
-        lines.append(f"sum {rail} {FIGURE} {total:.3f} (at most {SUM_LIMIT_PCT:g})")
-        if drop > top_limit:
-            misses.append(f"top {rail}")
-        if total > SUM_LIMIT_PCT:
-            misses.append(f"sum {rail}")
+        lines.append(f"top {rail} {FIGURE} {drop:.3f} at {where} (at most {top_limit:g}, "
+                     f"{verdicts.judge('pme_top_ir_drop', drop <= top_limit)}; {args.top})")
+        lines.append(f"sum {rail} {FIGURE} {total:.3f} (at most {SUM_LIMIT_PCT:g}, "
+                     f"{verdicts.judge('pme_top_ir_sum', total <= SUM_LIMIT_PCT)})")
     worst_top = max(drop for drop, _ in top.values())
-    met = not misses
-    lines.append("all limits met" if met else f"over the limit: {', '.join(misses)}")
+    met = not verdicts.failures and not verdicts.misses
     print("\n".join(lines))
     if args.figures:
         args.figures.parent.mkdir(parents=True, exist_ok=True)
         rails = "".join(f"top_{rail}_ir_drop_pct {top[rail][0]:.4f}\n" for rail in RAILS)
         args.figures.write_text(f"lane_ir_drop_pct {lane:.4f}\n{rails}top_ir_drop_pct {worst_top:.4f}\n"
                                 f"sum_ir_drop_pct {lane + worst_top:.4f}\ntarget_met {int(met)}\n")
-    return 0 if met else 1
+    return verdicts.finish()
 
 
 if __name__ == "__main__":
     try:
         sys.exit(main())
-    except FigureError as error:
+    except (FigureError, OSError) as error:
         print(f"ir sum: {error}", file=sys.stderr)
         sys.exit(2)

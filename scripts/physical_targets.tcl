@@ -1,5 +1,6 @@
 # Utilization, hold buffers and SLVT share of one level against the specification's targets
 source [file join [file dirname [info script]] .. flow openroad.tcl]
+source [file join [file dirname [info script]] own_verdict.tcl]
 
 set database [expr {[info exists ::env(DB)] ? $::env(DB) : "$build_dir/final.odb"}]
 set figures_file [expr {[info exists ::env(FIGURES)] ? $::env(FIGURES) : "$root_dir/build/checks/$design/physical_targets.figures"}]
@@ -85,33 +86,24 @@ if {$property eq "NULL"} {
 }
 set start [$property getValue]
 
-set failures 0
 set lines {}
-proc verdict {ok} {
-  global failures
-  if {!$ok} {
-    incr failures
-    return missed
-  }
-  return met
-}
 
 if {$start_target eq ""} {
   lappend lines [format "start_utilization %.3f (no target at this level)" $start]
 } else {
   lappend lines [format "start_utilization %.3f (target %.2f +- %.2f, %s)" $start $start_target $start_tolerance \
-    [verdict [expr {abs($start - $start_target) <= $start_tolerance}]]]
+    [own::judge ${design}_utilization [expr {abs($start - $start_target) <= $start_tolerance}]]]
 }
 lappend lines [format "utilization %.3f (%.1f um2 of cells and %.1f of taps over %.1f free, no target)" \
   $now $logic_area $tap_area $free]
 
 set hold_share [expr {$hold_area / $logic_area}]
 lappend lines [format "hold_buffer_share %.4f (%d cells, %.1f of %.1f um2, target below %.2f, %s)" \
-  $hold_share $hold_cells $hold_area $logic_area $hold_share_target [verdict [expr {$hold_share < $hold_share_target}]]]
+  $hold_share $hold_cells $hold_area $logic_area $hold_share_target [own::judge ${design}_hold_buffers [expr {$hold_share < $hold_share_target}]]]
 
 set slvt_share [expr {double($slvt_cells) / $logic_cells}]
 lappend lines [format "slvt_share %.4f (%d of %d cells, %.1f um2, target at most %.2f, %s)" \
-  $slvt_share $slvt_cells $logic_cells $slvt_area $slvt_share_target [verdict [expr {$slvt_share <= $slvt_share_target}]]]
+  $slvt_share $slvt_cells $logic_cells $slvt_area $slvt_share_target [own::judge ${design}_slvt_share [expr {$slvt_share <= $slvt_share_target}]]]
 lappend lines "excluded: $fill_cells fill and decap cells, taps except in utilization, [llength [block_macros $block]] macros"
 
 file mkdir [file dirname $figures_file]
@@ -124,8 +116,9 @@ puts $handle [format "hold_buffer_area_um2 %.1f" $hold_area]
 puts $handle [format "hold_buffer_share %.4f" $hold_share]
 puts $handle [format "slvt_cells %d" $slvt_cells]
 puts $handle [format "slvt_share %.4f" $slvt_share]
-puts $handle [format "targets_missed %d" $failures]
+puts $handle [format "targets_missed %d" [expr {[llength $own::failures] + [llength $own::misses]}]]
 close $handle
 
 puts [join $lines "\n"]
 puts "figures in $figures_file"
+own::finish "physical targets $design"

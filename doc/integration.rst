@@ -135,15 +135,24 @@ A start from power-up runs as follows:
 reset pin's falling edge. A reset during a tile abandons it, and the sender
 starts again at a tile's first beat after the next START.
 
+A START in flight when ``rst_n`` falls may be performed after the reset on the
+reset values of PASSES and KEY (four passes, KEY 0). With both resets, a START
+can also be performed between the end of ``rst_n`` and a later ``rst_reg_n``.
+After a reset in mid-traffic the host therefore lets its transfer end and reads
+STATUS before it configures the next tile. If BUSY is 1, that tile has started
+and must be sent, or the core must be reset again with no transfer in flight.
+
 Streams
 -------
 
 The input stream sends the window and then the reference tile once for each
 pass. In a reverse pass the rows and the beats within each row come in
-reverse order. The engine reads the stream faster than it needs it, and
-``in_ready`` only falls when the lanes have no room for the next reference row
-or between passes. The output stream returns the offsets after the last pass,
-and the engine holds its beat while ``out_ready`` is low.
+reverse order. The engine reads the stream faster than it needs it.
+``in_ready`` falls when the lanes have no room for the next reference row and
+between passes. It also falls for a cycle or two at a time while a reference
+beat that completes a 256-bit word waits, because such a beat is accepted only
+in phases 0 to 2 of a pixel slot. The output stream returns the offsets after
+the last pass, and the engine holds its beat while ``out_ready`` is low.
 
 Scan
 ----

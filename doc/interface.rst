@@ -36,20 +36,24 @@ scan_out         out   16     clk       scan chain outputs (chain 3 on clk_reg)
 Chains 0 to 2 of ``scan_in`` and ``scan_out`` are the top's chains on ``clk``,
 chain 3 is the top's chain on ``clk_reg``, and chain ``4 + 3k + c`` is lane
 ``k``'s chain ``c``. Scan flops have only an inverted output, so a chain
-inverts every other bit.
+inverts every other bit. ``scan_in`` is ignored while ``scan_en`` is 0.
 
 Register port
 -------------
 
 A transfer is a four-phase handshake on ``clk_reg``. The host sets ``reg_we``,
-``reg_addr`` and (for a write) ``reg_wdata``, then raises ``reg_req``, and holds
-all four until ``reg_ack`` rises. It then lowers ``reg_req``, and may start the
-next transfer once ``reg_ack`` has fallen. ``reg_rdata`` is valid while
-``reg_ack`` is high. A transfer takes about eight ``clk_reg`` cycles.
+``reg_addr`` and (for a write) ``reg_wdata`` in the same cycle as it raises
+``reg_req`` or earlier, and holds all four until ``reg_ack`` rises. It then
+lowers ``reg_req``, and may start the next transfer once ``reg_ack`` has
+fallen. ``reg_rdata`` is valid while ``reg_ack`` is high. Outside resets and at
+the rated clocks, ``reg_ack`` rises five ``clk_reg`` cycles after ``reg_req``
+rises and falls two cycles after ``reg_req`` falls.
 
 The register file is in the ``clk`` domain. Addresses are byte addresses of
 32-bit registers; bits 1..0 are ignored. A read of an address that is not
-listed returns zero, and a write to it is ignored.
+listed returns zero, and a write to it is ignored. Bits that a register does
+not list read as zero and ignore writes. CONTROL is write-only, and a read of it
+returns zero.
 
 =======  ===============  ====  ==========  =====================================
 address  name             type  reset       function
@@ -66,13 +70,17 @@ address  name             type  reset       function
 
 Writing 1 to START while BUSY is 0 sets BUSY, clears FRAME_ERROR and the three
 counters, and opens the input stream. A START while BUSY is 1 is ignored.
-BUSY falls after the last output beat of the tile has been taken. Writes to
-PASSES and KEY while BUSY is 1 take effect from the next tile.
+BUSY falls in the cycle after the last output beat of the tile is taken.
+Writes to PASSES and KEY while BUSY is 1 take effect from the next tile, and a
+read then returns the value written.
 
 FRAME_ERROR is set when a beat with ``in_last`` high is not the last beat of a
 row (16 beats for a window row, 12 for a reference row), or when the last beat
 of a row has ``in_last`` low. The engine counts beats and does not realign on
-``in_last``, so a wrong row length corrupts the rest of the tile.
+``in_last``, so a wrong row length corrupts the rest of the tile. The flag is
+set when the bad beat moves on to the lanes. A reference beat can wait up to
+192 pixel slots (1,344 cycles) for its row's memory slot, and the flag can
+follow the beat by that long.
 
 The counters measure each pass from the lanes' decisions. STEADY_CYCLES adds,
 for every pass, the cycles from lane 3's first decision to lane 0's last
@@ -82,7 +90,8 @@ pass, the cycles from its first candidate issue to its last field write
 (difference plus one). Stall cycles are included. The steady rate is
 ``STEADY_PIXELS / (STEADY_CYCLES * 1.176 ns)`` and the whole-pass rate is
 ``12288 * P / (PASS_CYCLES * 1.176 ns)``; each must be at least 485.5 and
-484.0 Mpixel/s with ``in_valid`` held high.
+484.0 Mpixel/s with ``in_valid`` held high. The counters count as each pass
+runs, and a read during a tile returns the sum so far.
 
 When two requests meet: the register port carries one transfer at a time.
 A START written in the same cycle as the tile's last output beat is taken
@@ -98,14 +107,17 @@ the tile's first beat. For one tile the stream carries:
    (beat ``j`` holds columns ``16j .. 16j + 15``), with ``in_last`` on beat 15.
 2. The reference tile once for each pass ``p``, 64 rows of 12 beats. In a
    forward pass the rows come in order 0 to 63 and the beats 0 to 11. In a
-   reverse pass the rows come 63 to 0 and the beats 11 to 0. ``in_last`` is on
-   the row's last beat as sent.
+   reverse pass the rows come 63 to 0 and the beats 11 to 0. In both directions
+   beat ``j`` holds columns ``16j .. 16j + 15``, pixel ``i`` in bits
+   ``8i + 7 .. 8i``, and a reverse pass reverses only the order of the beats.
+   ``in_last`` is on the row's last beat as sent.
 
-A beat is taken in each cycle where ``in_valid`` and ``in_ready`` are both high.
-``in_ready`` may fall at any time and depends on the engine's progress; the
-sender may drop ``in_valid`` between any two beats. Rows of pass ``p + 1`` are
-taken only after pass ``p`` has finished. ``in_ready`` stays low after the last
-reference row of the last pass until the next START.
+A beat is taken only in a cycle where ``in_valid`` and ``in_ready`` are both
+high. ``in_ready`` may fall at any time and depends on the engine's progress.
+The sender may drop ``in_valid`` between any two beats, and it may also drop it
+before its beat has been taken. Rows of pass ``p + 1`` are taken only after
+pass ``p`` has finished. ``in_ready`` stays low after the last reference row of
+the last pass until the next START.
 
 Output stream
 -------------
@@ -114,7 +126,9 @@ After the last pass the offsets are returned row by row, rows 0 to 63, 48
 beats a row. Beat ``j`` of row ``y`` holds pixels ``4j .. 4j + 3``, pixel
 ``4j + i`` in bits ``16i + 15 .. 16i``. ``out_last`` is high on the last beat of
 row 63 only. The engine holds ``out_data`` and ``out_last`` while ``out_valid``
-is high and ``out_ready`` low. Every beat that it offers is taken.
+is high and ``out_ready`` low. Every beat that it offers is taken. With
+``out_ready`` high the engine offers four beats every seven cycles (a tile's
+3,072 beats in about 5,380 cycles).
 
 Resets
 ------
@@ -142,7 +156,8 @@ While ``rst_n`` is low:
 * ``in_ready`` and ``out_valid`` are low, within gate delays of the pin's
   falling edge. A beat offered in the cycle where the pin falls may or may not
   have been taken; a tile in progress is abandoned, and the sender must start
-  again at a tile's first beat after the next START.
+  again at a tile's first beat after the next START. The output of such a tile
+  ends without ``out_last``, and the receiver must drop its beats.
 * The register file performs no access. A request that is up and not yet
   acknowledged waits, and is performed once after the core reset ends. A
   request that was already acknowledged stays acknowledged until ``reg_req``
@@ -156,7 +171,10 @@ While ``rst_reg_n`` is low:
 * A transfer in progress is dropped. A write in it may or may not have been
   performed. The core is not reset.
 * After the reset the front end waits until the register file has seen the
-  dropped request fall before it takes a new one.
+  dropped request fall before it takes a new one. If the host is not reset and
+  holds ``reg_req`` high through ``rst_reg_n``, the front end then takes that
+  request as a new transfer and performs it after the reset, so a write in it
+  may be performed twice.
 
 The scan enable must be 0 in functional use. In scan shift both reset
 synchronizers are held inactive.

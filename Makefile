@@ -425,7 +425,7 @@ $(CHECKS)/%/physical_targets.verdict: $(BUILD)/%/final.odb scripts/physical_targ
 	@mkdir -p $(CHECKS)/$*
 	@DESIGN=$* FIGURES=$(CHECKS)/$*/physical_targets.figures openroad -threads $(THREADS) -no_init -exit \
 	  scripts/physical_targets.tcl > $(CHECKS)/physical_targets_$*.log 2>&1; status=$$?; \
-	  $(call verdict,$(CHECKS)/physical_targets_$*.log,^[a-z_]* [0-9.]* (.*\|^physical targets,$@)
+	  $(call verdict,$(CHECKS)/physical_targets_$*.log,target\|^excluded,$@)
 
 idle-power: $(TOP)/final.odb $(LANE)/views/pme_lane_TT.lib scripts/idle_power.py scripts/idle_power.tcl tb/pme_tb.sv
 	python3 scripts/idle_power.py --threads $(THREADS) --work $(CHECKS)/idle_power

@@ -392,7 +392,7 @@ endef
 flat-timing: $(foreach mode,func shift,$(foreach corner,$(CORNERS),$(CHECKS)/flat_timing/flat_$(mode)_$(corner).verdict))
 
 $(CHECKS)/flat_timing/flat_%.verdict: $(FLAT_INPUTS)
-	@mkdir -p $(CHECKS)/flat_timing
+	@mkdir -p $(CHECKS)/flat_timing && rm -f $@
 	@SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) sta -no_init -no_splash -exit \
 	  scripts/flat_timing.tcl > $(CHECKS)/flat_timing/flat_$*.log 2>&1; status=$$?; \
 	  $(call verdict,$(CHECKS)/flat_timing/flat_$*.log,^flat timing,$@)
@@ -401,13 +401,13 @@ $(CHECKS)/flat_timing/flat_%.verdict: $(FLAT_INPUTS)
 scan-enable: $(foreach level,pme_lane pme_top,$(foreach corner,$(CORNERS),$(CHECKS)/scan_enable/scan_enable_$(level)_$(corner).verdict))
 
 $(CHECKS)/scan_enable/scan_enable_pme_lane_%.verdict: $(LANE)/views/pme_lane_%.lib scripts/scan_enable.tcl $(CONSTRAINTS) $(VERDICT_INPUTS)
-	@mkdir -p $(CHECKS)/scan_enable
+	@mkdir -p $(CHECKS)/scan_enable && rm -f $@
 	@LEVEL=pme_lane CORNER=$* sta -no_init -no_splash -exit scripts/scan_enable.tcl \
 	  > $(CHECKS)/scan_enable/scan_enable_pme_lane_$*.log 2>&1; status=$$?; \
 	  $(call verdict,$(CHECKS)/scan_enable/scan_enable_pme_lane_$*.log,^scan enable,$@)
 
 $(CHECKS)/scan_enable/scan_enable_pme_top_%.verdict: $(FLAT_INPUTS) scripts/scan_enable.tcl
-	@mkdir -p $(CHECKS)/scan_enable
+	@mkdir -p $(CHECKS)/scan_enable && rm -f $@
 	@LEVEL=pme_top CORNER=$* sta -no_init -no_splash -exit scripts/scan_enable.tcl \
 	  > $(CHECKS)/scan_enable/scan_enable_pme_top_$*.log 2>&1; status=$$?; \
 	  $(call verdict,$(CHECKS)/scan_enable/scan_enable_pme_top_$*.log,^scan enable,$@)
@@ -415,14 +415,14 @@ $(CHECKS)/scan_enable/scan_enable_pme_top_%.verdict: $(FLAT_INPUTS) scripts/scan
 clock-targets: $(foreach corner,$(CORNERS),$(CHECKS)/flat_timing/clock_targets_$(corner).verdict)
 
 $(CHECKS)/flat_timing/clock_targets_%.verdict: $(FLAT_INPUTS) scripts/clock_targets.tcl
-	@mkdir -p $(CHECKS)/flat_timing
+	@mkdir -p $(CHECKS)/flat_timing && rm -f $@
 	@CORNER=$* sta -no_init -no_splash -exit scripts/clock_targets.tcl > $(CHECKS)/flat_timing/clock_targets_$*.log 2>&1; \
 	  status=$$?; $(call verdict,$(CHECKS)/flat_timing/clock_targets_$*.log,^[a-z_]*_ps .*target\|^clock targets,$@)
 
 physical-targets: $(CHECKS)/pme_lane/physical_targets.verdict $(CHECKS)/pme_top/physical_targets.verdict
 
 $(CHECKS)/%/physical_targets.verdict: $(BUILD)/%/final.odb scripts/physical_targets.tcl $(VERDICT_INPUTS)
-	@mkdir -p $(CHECKS)/$*
+	@mkdir -p $(CHECKS)/$* && rm -f $@
 	@DESIGN=$* FIGURES=$(CHECKS)/$*/physical_targets.figures openroad -threads $(THREADS) -no_init -exit \
 	  scripts/physical_targets.tcl > $(CHECKS)/physical_targets_$*.log 2>&1; status=$$?; \
 	  $(call verdict,$(CHECKS)/physical_targets_$*.log,target\|^excluded,$@)

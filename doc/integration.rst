@@ -165,14 +165,13 @@ routed lane and top.
 ========  =========  ======================  =======
 chains    clock      flops                   length
 ========  =========  ======================  =======
-0         clk        top                     1,246
-1, 2      clk        top                     1,247
+0 to 2    clk        top                     1,280
 3         clk_reg    top, register port      84
 4 to 15   clk        lanes 0 to 3, 3 a lane  632
 ========  =========  ======================  =======
 
 Shift runs at 200 MHz on both clocks with ``scan_en`` at 1, so a full load
-takes 1,247 cycles, 6.2 us. Scan flops have only an inverted output, so a
+takes 1,280 cycles, 6.4 us. Scan flops have only an inverted output, so a
 chain inverts every other bit. The five flops of the two reset synchronizers
 are not in the chains and are held inactive while ``scan_en`` is 1.
 

@@ -11,7 +11,7 @@ BOUNDARY_INPUTS := $(TOP)/final.v $(TOP)/final.spef $(TOP)/final.def $(LANE)/vie
 boundary-timing: $(foreach mode,func shift,$(foreach corner,$(CORNERS),$(CHECKS)/boundary_timing/boundary_$(mode)_$(corner).verdict))
 
 $(CHECKS)/boundary_timing/boundary_%.verdict: $(BOUNDARY_INPUTS)
-	@mkdir -p $(CHECKS)/boundary_timing
+	@mkdir -p $(CHECKS)/boundary_timing && rm -f $@
 	@mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
 	SIGNOFF_MODE=$$mode CORNER=$$corner CHECKS_DIR=$(abspath $(CHECKS)) \
 	  TOP_NETLIST=$(abspath $(TOP))/final.v TOP_SPEF=$(abspath $(TOP))/final.spef TOP_DEF=$(abspath $(TOP))/final.def \

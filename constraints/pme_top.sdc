@@ -61,6 +61,13 @@ set_input_delay {*}$core -min 0 $scan_inputs
 set_input_delay {*}$register_clock -max $pme::port_input [get_ports {scan_in[3]}]
 set_input_delay {*}$register_clock -min 0 [get_ports {scan_in[3]}]
 
+# In shift scan_en also enables chain 3 on clk_reg, so it keeps the same budget against that clock.
+# Sign-off holds it at 1 in shift; our own shift checks leave it free and time both.
+if {$pme::mode eq "shift"} {
+    set_input_delay {*}$register_clock -max $pme::port_input -add_delay [get_ports scan_en]
+    set_input_delay {*}$register_clock -min 0 -add_delay [get_ports scan_en]
+}
+
 set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
                             scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
 set_output_delay {*}$core -max $pme::port_output $scan_outputs

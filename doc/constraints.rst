@@ -119,7 +119,10 @@ budget"). The limit is no tighter than the kit's on any other pin.
      - 2000, 2250
 
 Chain 3 is the top's chain on ``clk_reg``, so its two pins are timed against
-``clk_reg``. Timed against ``clk`` they would be crossings.
+``clk_reg``. Timed against ``clk`` they would be crossings. In ``shift``
+``scan_en`` has its 2000 ps against both clocks, because it enables chain 3
+too. Without the second delay its paths to chain 3's SE pins were only bounded
+as crossings, and had no hold check.
 
 ``rst_n`` and ``rst_reg_n`` carry a zero input delay on their own clock only
 to anchor their bounds (see Exceptions). They are held to no budget.

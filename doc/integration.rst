@@ -103,6 +103,8 @@ register. ``clk`` has a period of 1176 ps in ``func`` and 5000 ps in ``shift``,
 ``clk_reg`` 5000 ps in both. The budgets assume that a BUFx4_ASAP7_75t_R drives
 every input, clocks and resets included, and that every output drives 5 fF.
 Every minimum delay is 0. The reset pins are asynchronous and have no budget.
+In ``shift`` ``scan_en`` also enables chain 3, so its 2000 ps budget applies
+against ``clk_reg`` as well.
 
 Resets
 ------

@@ -298,8 +298,15 @@ $(TOP)/15_slew.odb: export FIX_STAGE = 15_slew
 $(TOP)/15_slew.odb: $(TOP)/14_hold.odb $(TOP)/14_hold.spef flow/slew_fix.tcl flow/route_access.tcl
 	$(call openroad_retry,pme_top,slew_fix)
 
-$(TOP)/final.odb: export FINAL_SOURCE = 15_slew
-$(TOP)/final.odb: $(TOP)/15_slew.odb flow/final.tcl
+# scan_en's buffer strings reach a few loads far down: the lanes' scan_en pins and the reset
+# gating before the outputs get repeater paths of their own from the port (flow/scan_enable_fix.tcl)
+$(TOP)/16_scan_en.odb: export FIX_SOURCE = 15_slew
+$(TOP)/16_scan_en.odb: export FIX_STAGE = 16_scan_en
+$(TOP)/16_scan_en.odb: $(TOP)/15_slew.odb flow/scan_enable_fix.tcl flow/route_access.tcl
+	$(call openroad_retry,pme_top,scan_enable_fix)
+
+$(TOP)/final.odb: export FINAL_SOURCE = 16_scan_en
+$(TOP)/final.odb: $(TOP)/16_scan_en.odb flow/final.tcl
 	$(call openroad,pme_top,final)
 
 $(TOP)/final.gds: $(TOP)/final.odb $(LANE)/final.gds $(LANE)/views/pme_lane.lef

@@ -8,6 +8,13 @@ set lane_order [expr {[info exists ::env(LANES)] ? $::env(LANES) : "u_lane0 u_la
 set work_dir $checks_dir/boundary_timing
 file mkdir $work_dir
 
+# The lanes run on clk alone, and their budgets count against it. In shift scan_en also has an
+# input delay against clk_reg, for the top's chain 3, whose early arrivals would otherwise be
+# read against a lane's clock.
+if {$mode eq "shift"} {
+  unset_input_delay -clock clk_reg [get_ports scan_en]
+}
+
 # clk and clk_reg share no period, which OpenSTA repeats on every path search. The crossings
 # between them are bounded by set_max_delay in the top's SDC.
 suppress_msg 1010

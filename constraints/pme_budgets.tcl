@@ -16,6 +16,7 @@ namespace eval pme {
     # Variants, set by the wrapper files before they source a level's SDC
     variable scan_en_free [expr {[info exists ::pme_scan_en_free] && $::pme_scan_en_free}]
     variable clock_driver [expr {![info exists ::pme_clock_driver] || $::pme_clock_driver}]
+    variable scan_en_clk_only [expr {[info exists ::pme_scan_en_clk_only] && $::pme_scan_en_clk_only}]
 
     # Clocks
     variable clk_period [dict get {func 1176 shift 5000} $mode]

@@ -62,8 +62,9 @@ set_input_delay {*}$register_clock -max $pme::port_input [get_ports {scan_in[3]}
 set_input_delay {*}$register_clock -min 0 [get_ports {scan_in[3]}]
 
 # In shift scan_en also enables chain 3 on clk_reg, so it keeps the same budget against that clock.
-# Sign-off holds it at 1 in shift; our own shift checks leave it free and time both.
-if {$pme::mode eq "shift"} {
+# Sign-off holds it at 1 in shift; our own shift checks leave it free and time both, but for the
+# lanes' budgets, which count against clk alone.
+if {$pme::mode eq "shift" && !$pme::scan_en_clk_only} {
     set_input_delay {*}$register_clock -max $pme::port_input -add_delay [get_ports scan_en]
     set_input_delay {*}$register_clock -min 0 -add_delay [get_ports scan_en]
 }

@@ -1,19 +1,17 @@
 # Lane edges in all four placements against the lane's port budgets, one mode and one corner
 # a session in sta
+# The lanes run on clk alone, and their budgets count against it. In shift the top's SDC also
+# gives scan_en an input delay against clk_reg, for chain 3, whose early arrivals would be read
+# against a lane's clock, so it is left out here.
 set flat_load_only 1
+set ::pme_scan_en_clk_only 1
 source [file join [file dirname [info script]] flat_timing.tcl]
+unset ::pme_scan_en_clk_only
 
 set top_def [expr {[info exists ::env(TOP_DEF)] ? $::env(TOP_DEF) : "$root_dir/build/pme_top/final.def"}]
 set lane_order [expr {[info exists ::env(LANES)] ? $::env(LANES) : "u_lane0 u_lane1 u_lane2 u_lane3"}]
 set work_dir $checks_dir/boundary_timing
 file mkdir $work_dir
-
-# The lanes run on clk alone, and their budgets count against it. In shift scan_en also has an
-# input delay against clk_reg, for the top's chain 3, whose early arrivals would otherwise be
-# read against a lane's clock.
-if {$mode eq "shift"} {
-  unset_input_delay -clock clk_reg [get_ports scan_en]
-}
 
 # clk and clk_reg share no period, which OpenSTA repeats on every path search. The crossings
 # between them are bounded by set_max_delay in the top's SDC.

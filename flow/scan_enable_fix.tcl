@@ -22,6 +22,11 @@ set repeater [$db findMaster BUFx12f_ASAP7_75t_$first_vt]
 set repeater_span 60.0
 set string_depth 3
 
+# A lane's pin also has a hold budget: scan_en may change there no earlier than the lane's mean
+# clock. With the line's repeaters alone u_lane3's pin read 2.0 ps early at SS, against 79 ps of
+# setup to spare, so each lane's path ends in two more repeaters beside its pin.
+set lane_extra 2
+
 # Loads of the port's buffer tree, with their depth in buffers
 set bterm [$block findBTerm $port_name]
 set port_net [$bterm getNet]
@@ -76,7 +81,7 @@ proc connect {inst pin net} {
 set lines [list "scan_en ECO of $source_stage: $tree_buffers buffers on the port's tree, port at $port_x $port_y" ""]
 set new_insts {}
 set touched [dict create [$port_net getName] $port_net]
-set root [place_repeater ${port_name}_path_root [expr {$port_x + 2.0}] $port_y]
+set root [place_repeater ${port_name}_repeater_root [expr {$port_x + 2.0}] $port_y]
 lappend new_insts $root
 connect $root A $port_net
 set root_net [odb::dbNet_create $block ${port_name}_path_root]
@@ -96,20 +101,21 @@ foreach entry $far {
   # Repeaters at even steps on the line from the port to the pin, the last one beside the pin
   set span [expr {abs($x - $port_x) + abs($y - $port_y)}]
   set count [expr {max(1, int(ceil($span / $repeater_span)))}]
+  set extra [expr {[[[$iterm getInst] getMaster] isBlock] ? $lane_extra : 0}]
   set driver_net $root_net
-  for {set step 1} {$step <= $count} {incr step} {
-    set fraction [expr {double($step) / $count}]
-    set name ${port_name}_path${index}_$step
-    set inst [place_repeater $name [expr {$port_x + ($x - $port_x) * $fraction}] [expr {$port_y + ($y - $port_y) * $fraction}]]
+  for {set step 1} {$step <= $count + $extra} {incr step} {
+    set fraction [expr {min(1.0, double($step) / $count)}]
+    set inst [place_repeater ${port_name}_repeater${index}_$step \
+      [expr {$port_x + ($x - $port_x) * $fraction}] [expr {$port_y + ($y - $port_y) * $fraction}]]
     lappend new_insts $inst
     connect $inst A $driver_net
-    set driver_net [odb::dbNet_create $block $name]
+    set driver_net [odb::dbNet_create $block ${port_name}_path${index}_$step]
     connect $inst Y $driver_net
     dict set touched [$driver_net getName] $driver_net
   }
   $iterm connect $driver_net
   lappend lines [format "%-32s depth %2d at %7.2f %7.2f, %3d repeaters over %6.1f um" \
-    "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $depth $x $y $count $span]
+    "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $depth $x $y [expr {$count + $extra}] $span]
   incr index
 }
 

@@ -90,8 +90,10 @@ Scan enable
 ``scripts/scan_enable.tcl`` times ``scan_en`` in ``shift`` at one corner, with
 the port left free. The lane is read alone, from its hand-off netlist and
 SPEF with ``constraints/pme_lane.sdc``, so its input budget is 2300 ps. The
-top is read flat as above, with an input budget of 2000 ps at its own pin. The
-script finds the SE pin of every scan flop and ICG, and each must be in the
+top is read flat as above, with an input budget of 2000 ps at its own pin,
+against ``clk`` and against ``clk_reg`` (chain 3 is on ``clk_reg``). The
+boundary sessions leave the ``clk_reg`` delay out, since the lanes' budgets
+count against ``clk`` alone. The script finds the SE pin of every scan flop and ICG, and each must be in the
 fan-out of the port and have a setup and a hold slack. It reports the count of
 each kind, the worst setup and hold slack over the SE pins and the worst paths.
 

@@ -116,6 +116,7 @@ top, fill fence           clock tree   65.3             0.0                10.0 
 top, fill fence           global       -19.3            -20.8              3.6    0         2723  17,210  `top_fill_fence`_
 top, fill fence           detailed     120.4            0.0                -28.8            2723  17,210  `top_fill_fence`_
 top, fill fence           final        50.3             0.0                7.4              2756  17,536  `top_fill_fence`_
+top, scan_en ECO          final        50.4             0.0                7.4              2761  17,556  `scan_enable_shift`_
 ========================  ===========  ===============  =================  =====  ========  ====  ======  ========================
 
 The global-route rows of the build with lane budgets at global route and of the fill fence time the lane inputs against those budgets, which the other rows of that stage do not. From the routed rows on, slack is with propagated clocks; the extracted row
@@ -176,3 +177,4 @@ macros rather than by the 53% utilization (see `lane_reference_sram`_).
 .. _clock_balance_rebuild: clock_balance_rebuild.rst
 .. _top_branch_span_trial: top_branch_span_trial.rst
 .. _top_resistance_aware_route: top_resistance_aware_route.rst
+.. _scan_enable_shift: scan_enable_shift.rst

@@ -23,49 +23,36 @@ constraints in [doc/constraints.rst](doc/constraints.rst), the clock tree in
 ## Status
 
 **The design is not signed off at either level.** Every figure below comes
-from one build folder, called the build of commit 31a84ec, unless its row
-names another. Its lane is the lane of the build of commit ac5748c, copied
-in: every lane stage's script reads as before for the lane, and its three
-Liberty views in `views/` are byte for byte those of that build. Its top ran
-at 10 threads on the synthesis, floorplan, scan swap and grid of the build of
-commit 8dcc337 (scripts unchanged for those stages), from global placement
-through the first ECO pass on commit 9de3145, and from the second ECO pass
-on commit 31a84ec. Then `signoff` with `--record`: the lane's on commit
-d13ee67 (the build of commit ad2cdc4, same lane), the top's on commit
-31a84ec, and our own checks on that folder
-([runs/top_fill_fence.rst](runs/top_fill_fence.rst)).
+from one build folder, the build of commit a47ab24, unless its row names
+another: both levels from synthesis, the lane at 4 threads and the top at
+10, then the top's scan_en ECO stage (`16_scan_en`) of commit 76d2af5,
+`signoff` with `--record` (the lane's on commit a47ab24, the top's on commit
+76d2af5) and our own checks on commit abc9030
+([runs/scan_enable_shift.rst](runs/scan_enable_shift.rst)). The
+lane's three Liberty views came out byte for byte the committed ones, and
+every sign-off figure of both levels before the ECO came out as on the builds
+of commits ac5748c and 31a84ec.
 
 - **The lane** ends SIGNOFF OPEN with 28 checks passed; its only open item is
   the die-area goal (15,837 um2 against 13,000), since the lane stands at
   31.2% start utilization: three floorplans toward the specification's 53%
   were tried and none routes
   ([runs/lane_lying_trial.rst](runs/lane_lying_trial.rst)).
-- **The top** ends SIGNOFF OPEN with 26 checks passed, open on the static
-  IR drop (a `tool:` row, 4.70% VDD and 4.71% VSS again), the lane's open
-  verdict (`levels`) and the die-area goal (87,165 um2 against 82,100);
-  setup (+55.7 ps at the output `out_valid`, +141.3 ps register to register), hold, clock slew and data slew pass in both modes at
-  every corner, the lanes' input pins included.
-- Our own checks meet on flat timing across both levels, the lane budgets in
-  all four placements, both modes and every corner, tap spread, insertion,
-  the clock skew over every flop and SRAM at every corner (60.7 ps at SS,
-  51.8 at TT, 47.5 at FF) with every part of its budget (SRAM leads, each
-  lane's registers, the strip's trees, the taps), hold buffers, SLVT, idle
-  power, the IR sum, the lane's Liberty against the lane, scan shift through
-  every chain and the four-state run. Our one figure that misses is the
-  lane's start utilization (31.2% against 53%).
-
-The changes since the build of commit ad2cdc4, whose figures the README had
-given ([runs/top_fill_fence.rst](runs/top_fill_fence.rst)):
-
-- Global placement of the top fences the fill broadcast's 141 registers in
-  the strip's middle channel (commit 9de3145). By the west edge, where the
-  placer had put them, their nets ran up to 184 um across to the east lanes,
-  and six strip inputs missed the top's share of the lane budget at SS, by up
-  to 31.7 ps; now every strip input holds it, the top's share of setup by +18.8 ps at SS at worst.
-- The top's second ECO pass sizes each field SRAM's clock buffer to a 40 ps
-  lead at SS on the extracted wires (commit 9de3145; commit 31a84ec keeps the
-  step off the lanes, which the first run of that stage had taken for SRAMs):
-  the top's SRAM lead is 45.5 ps at SS in the flat check, against 55.2 ps.
+- **The top** ends SIGNOFF OPEN with 26 checks passed, open on the static IR
+  drop (a `tool:` row, 4.70% VDD and 4.71% VSS again), the lane's open verdict (`levels`) and the die-area goal
+  (87,165 um2 against 82,100); setup, hold, clock slew and data slew pass in
+  both modes at every corner, the lanes' input pins included.
+- Our own checks now exit non-zero on a missed target that no row of
+  [signoff/pending](signoff/pending) names, and `make signoff` runs the lane
+  budgets too. They pass on this build but for two pending misses: the lane's
+  start utilization (31.2% against 53%) and the top's share of `u_lane2`'s
+  `scan_en` budget in shift, 35.4 ps short at SS.
+- `scan_en` is now timed in shift, free from its port, at both levels and
+  every corner (`make scan-enable`). Before the ECO the top took 1520 ps to
+  `u_lane2`'s `scan_en` pin against its 300 ps share and reached `reg_ack`
+  610.1 ps past its shift budget at SS; after it the flat shift session has
+  +39.9 ps at SS and every one of the top's 11,672 and the lane's 1,911 SE
+  pins meets setup and hold from the port.
 
 Release 1.0 is commit 4b5f4be, signed off at neither level; its figures and
 exit reports are in [runs/top_release_build.rst](runs/top_release_build.rst).
@@ -73,40 +60,41 @@ Every miss is in [signoff/pending](signoff/pending) with its figure and cause.
 
 ## Targets and results
 
-Each figure is from the build of commit 31a84ec (`signoff` with `--record`,
-the lane's on commit d13ee67 and the top's on commit 31a84ec, our own checks
-on its build folder) unless the row says otherwise; the function checks ran on the current RTL. Slack is signoff's,
+Each figure is from the build of commit a47ab24 with the scan_en ECO of
+commit 76d2af5 (`signoff` with `--record` at both levels, our own checks on
+its build folder on commit abc9030) unless the row says otherwise; the function checks ran on the current RTL. Slack is signoff's,
 after extraction, at every mode and corner.
 
 | target | specification | measured | from |
 |---|---|---|---|
 | core clock, lane | 1176 ps, every mode and corner | setup +29.6 ps (func SS, register to register, `read_swap` to `target_patch[162]`; +47.3 ps from `fill_data_q[35]` to `scan_out[2]`), hold +15.2 ps SS, +12.2 TT, +9.5 FF; output hold at FF +20.3 ps at 1 fF; shift +2151.3 / +9.5 ps | signoff, lane |
-| core clock, top | 1176 ps, every mode and corner | setup +141.3 ps register to register (func SS, `ctl_reverse` to `ctl_row[23]`) and +55.7 ps at an output (`u_core_reset.u_second` to `out_valid`; +109.7 ps on the build of commit ad2cdc4); hold +22.4 ps SS, +16.7 TT, +9.7 FF in both modes (FF: `u_field.ram_write_data[63]` to `u_field0`'s `wd_in[63]`); shift setup +2483.0 ps | signoff, top |
-| flat timing across both levels | no violation | setup +29.6 ps (func SS), +236.3 TT, +333.9 FF; hold +15.2 ps SS, +12.2 TT, +9.5 FF, the same in `shift` | `make flat-timing` |
-| lane budgets in four placements | each side within its budget | held in both modes at every corner: top side setup +18.8 ps at SS (`u_lane2`'s strip inputs; -31.7 ps on `u_lane2/fill_data[54]` on the build of commit ad2cdc4), +115.2 TT, +159.7 FF; top side hold +11.2 ps SS, +16.8 TT, +19.1 FF; lane side setup +63.5 ps at SS, hold +15.1 ps at FF | `make boundary-timing` ([record](runs/top_fill_fence.rst)) |
+| core clock, top | 1176 ps, every mode and corner | setup +141.3 ps register to register (func SS, `ctl_reverse` to `ctl_row[23]`) and +52.8 ps at an output (`u_core_reset.u_second` to `out_valid`; +55.7 ps before the scan_en ECO); hold +22.4 ps SS, +16.7 TT, +9.7 FF in both modes (FF: `u_field.ram_write_data[63]` to `u_field0`'s `wd_in[63]`); shift setup +2486.0 ps with `scan_en` held at 1 | signoff, top |
+| flat timing across both levels | no violation | setup +29.6 ps (func SS), +237.2 TT, +334.1 FF; in `shift`, with `scan_en` free, +39.9 ps SS (`scan_en` to `reg_ack`; -610.1 ps before the ECO), +221.4 TT, +325.3 FF; hold +15.2 ps SS, +12.2 TT, +9.5 FF in both modes | `make flat-timing` ([record](runs/scan_enable_shift.rst)) |
+| `scan_en` in shift | shift budget, every SE pin, both levels | top: 11,672 SE pins from the top's pin, setup +937.2 ps SS, +1448.7 TT, +1746.7 FF, hold +96.4, +56.8, +38.0; lane alone: 1,911 SE pins, setup +1557.8 ps SS, +1804.6 TT, +1944.2 FF, hold +21.7, +10.5, +7.0 | `make scan-enable` ([record](runs/scan_enable_shift.rst)) |
+| lane budgets in four placements | each side within its budget | missed on one pin: the top's share of `u_lane2/scan_en` in `shift` is 35.4 ps short at SS (+36.8 TT, +78.7 FF; 1220.4 ps short before the ECO), pending. Every other pin holds both sides in both modes at every corner: top side setup +18.8 ps at SS (`u_lane2`'s strip inputs), +115.2 TT, +155.0 FF; top side hold +11.1 ps SS, +16.6 TT, +19.1 FF; lane side setup +63.5 ps at SS, hold +15.1 ps at FF | `make boundary-timing` ([record](runs/scan_enable_shift.rst)) |
 | steady throughput | at least 485.5 Mpixel/s | 486.04 Mpixel/s | signoff bench, run `workload` |
 | whole-pass throughput | at least 484.0 Mpixel/s | 484.75 Mpixel/s | signoff bench, run `workload` |
 | lane cells | about 21,000 (ceiling 42,000) | 15,324 synthesized, 17,840 routed | signoff, lane |
-| top cells | about 13,500 (ceiling 27,000) | 13,838 synthesized, 17,536 routed | signoff, top |
+| top cells | about 13,500 (ceiling 27,000) | 13,838 synthesized, 17,556 routed | signoff, top |
 | lane start utilization | 53% | 31.2% (missed) | `make physical-targets`, lane floorplan trials |
 | die area | lane at most 13,000 um2, top at most 82,100 um2 | lane 15,837, top 87,165 (missed) | signoff goals |
 | lane outline | 1.4:1, about 95 x 133 um | 101.3 x 156.3 um, 1.54:1 | signoff, lane |
 | die | about 205 x 370 um | 209.1 x 416.9 um | signoff, top |
 | tap spread | at most 15 ps | 7.5 ps SS, 1.6 TT, 5.7 FF | `make clock-targets` |
-| insertion delay | at most 595 ps | 515.9 ps SS, 393.5 TT, 324.4 FF | `make clock-targets` |
-| clock skew, flops and SRAMs | at most 100 ps | 60.7 ps SS, 51.8 TT, 47.5 FF; flops alone 27.0 ps at SS. Budget parts at SS: SRAM lead 45.2 ps in the lanes and 45.5 ps at the top's field SRAMs (50; 33.8 TT, 27.3 FF), tap spread 7.5 (15), each lane's registers 14.0 ps (30; 22.9 TT, 27.8 FF), the strip's trees 22.4 ps (30; 20.8 TT, 19.9 FF). On the build of commit ad2cdc4: 74.9 ps at SS, top SRAM lead 55.2 ps | `make clock-targets` ([record](runs/top_fill_fence.rst)) |
-| clock slew at register pins | at most 60 ps at TT | top: worst 49.6 ps; lane 20.9 ps | signoff clocks |
-| data slew | at most 320 ps | top: worst 284.6 ps at SS, the lanes' input pins held to 320 ps by the top's SDC (none over; 256.0 ps at worst on `u_lane3/cur_offset[0]` by a probe); lane 264.0 ps (both signoff) | signoff electrical, [record](runs/top_lane_input_slew.rst) |
-| hold buffers | under 10% of cell area | lane 5.4% (1,686 cells, 122.9 of 2,272.6 um2), top 7.2% (1,939 cells, 197.8 of 2,755.9 um2) | `make physical-targets` |
+| insertion delay | at most 595 ps | 515.8 ps SS, 393.5 TT, 324.4 FF | `make clock-targets` |
+| clock skew, flops and SRAMs | at most 100 ps | 60.7 ps SS, 51.8 TT, 47.5 FF; flops alone 27.0 ps at SS. Budget parts at SS: SRAM lead 45.2 ps in the lanes and 45.5 ps at the top's field SRAMs (50; 33.8 TT, 27.3 FF), tap spread 7.5 (15), each lane's registers 14.0 ps (30; 22.9 TT, 27.8 FF), the strip's trees 22.4 ps (30; 20.8 TT, 19.9 FF) | `make clock-targets` ([record](runs/top_fill_fence.rst)) |
+| clock slew at register pins | at most 60 ps at TT | top: worst 49.4 ps; lane 20.9 ps | signoff clocks |
+| data slew | at most 320 ps | top: worst 284.7 ps at SS, the lanes' input pins held to 320 ps by the top's SDC (none over; 256.0 ps at worst on `u_lane3/cur_offset[0]` by a probe on the build of commit 31a84ec); lane 264.0 ps (both signoff) | signoff electrical, [record](runs/top_lane_input_slew.rst) |
+| hold buffers | under 10% of cell area | lane 5.4% (1,686 cells, 122.9 of 2,272.6 um2), top 7.2% (1,939 cells, 197.8 of 2,761.2 um2) | `make physical-targets` |
 | SLVT share | at most 25% of cells | lane 8.7%, top 4.4% | `make physical-targets` |
 | idle standard-cell power | at most 15% of full load | 4.7% (1.246 of 26.675 mW at TT) | `make idle-power` |
 | static IR drop | 0.5% lane, 2.0% top, 2.5% together | lane 0.35% VDD, 0.30% VSS; top 4.70% VDD, 4.71% VSS by signoff (open, `tool:`); top 0.76% VDD, 1.71% VSS with the lanes' current along their straps, 1.10% and 2.06% with the lane | signoff ir, `make ir-sum` ([record](runs/top_ir_spread.rst)) |
-| lane Liberty against the lane | within 5 ps or 3% | all 938 arcs within at each corner; worst -6.57 ps at SS (`win_offset[1]`), -4.86 TT, -3.96 FF | `make liberty-check` on the build of commit ac5748c, whose lane this is |
+| lane Liberty against the lane | within 5 ps or 3% | all 938 arcs within at each corner; worst -6.57 ps at SS (`win_offset[1]`), -4.86 TT, -3.96 FF | `make liberty-check` |
 | hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels, with a manifest | 67 files; both LEFs match their GDS; the lane Liberty matches the committed views and the lane's own timing at every corner | `make handoff` |
-| scan shift | every chain | 3 lane chains of 632, 3 top chains of 1,280 and 84 on `clk_reg`, all pass | `make scan-sim` |
+| scan shift | every chain | all 16 chains pass (lengths in the integration notes, Scan) | `make scan-sim` |
 | four-state | no X or Z on outputs after reset | pass on the current RTL | `make four-state` |
 | coverage | 90% of lines and branches | lane 100% / 100%, top 100% / 99.6%, on the current RTL | signoff coverage |
-| mutants | 26 of 30, 14 of 20 control | lane 29/30 and 18/20, top 27/30 and 19/20, on the current RTL | signoff mutants |
+| mutants | 26 of 30, 14 of 20 control | lane 29/30 and 18/20, top 28/30 and 19/20, on the current RTL | signoff mutants |
 
 ## What is closed and what is open
 
@@ -133,9 +121,18 @@ buffers under 10%; insertion delay, SLVT share, idle power, our IR sum and
 the four-state run; the lane budgets on both sides in all four placements,
 both modes and every corner, with the fill broadcast's registers fenced in
 the strip's middle channel and each strip input held to its budget point by
-the top's global route and ECO.
+the top's global route and ECO. Our own checks fail on a missed target that
+`signoff/pending` does not list, and `scan_en` is timed in `shift` from its
+port to every SE pin at both levels and every corner, against `clk_reg` too
+for chain 3, with the top's far loads on repeater paths of their own.
 
 Open, each with its figure in [signoff/pending](signoff/pending):
+
+- The top's share of `u_lane2`'s `scan_en` budget in `shift`, 35.4 ps short
+  at SS (it holds at TT and FF). The scan_en ECO's 305 um repeater path to
+  that pin takes 283 ps against 248 ps; the lane side and the lane's SE pins
+  have over 1.5 ns to spare. Before the ECO the top missed by 1220.4 ps
+  ([runs/scan_enable_shift.rst](runs/scan_enable_shift.rst)).
 
 - The top's static IR drop by `signoff`, 4.70% VDD, 4.71% VSS, where the check
   takes each lane's 45.8 mW at one node although the lane's abstract shows
@@ -157,7 +154,13 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   (one of them equivalent), each with its reason in
   [tb/README.rst](tb/README.rst).
 
-Weaknesses found, not misses: hold at FF ends at +9.5 ps in the lane and in
+Weaknesses found, not misses: the flow still gives `scan_en` four `func`
+periods and no shift budget, so a new layout of the top relies on the scan_en
+ECO stage and our check to meet it; the ECO places its repeaters by a fixed
+span and a fixed two extra by each lane pin, not by timing; the lane's own
+`scan_en` is a string of 14 buffers (1018 ps at SS), which meets with 1557.8
+ps to spare; each own check was seen to fail once on a scratch limit, not on
+every target it judges. Hold at FF ends at +9.5 ps in the lane and in
 flat timing, and +9.7 ps at the top (on `u_field0`'s write data, where the
 shorter SRAM lead takes hold margin), at or just under the flow's 10 ps
 margin; the top's second ECO pass began its hold repair at +6.1 ps there,
@@ -165,10 +168,7 @@ and `repair_timing -hold` kept none of its buffers (RSZ-0064). The top's SRAM
 sizing chose each buffer on the extraction before its pass (leads of 39.5 to
 40.5 ps at SS); the flat check at the end reads 39.7 to 45.5 ps, after the
 pass's reroute of the buffers' nets, within the room that the 40 ps target
-leaves. Its first run in
-this build took the lanes' clock pins for SRAM clock pins and made the four
-H-tree tap buffers `BUFx2`; commit 31a84ec bars macros other than SRAMs, and
-the stage ran again before anything was measured on it. The fence holds the
+leaves. The fence holds the
 fill registers only through global placement: the placer's region crashed
 `check_placement` in detailed placement, so the flow takes it off before
 legalization, which moved the registers by up to 2 um out of its box. The
@@ -178,9 +178,9 @@ clock sizing measures each lead against the lane's own registers, where the
 flat check also counts the top's registers behind the lane's inputs (within
 1.3 ps for the window SRAMs and 5.2 ps for the reference SRAM on the lane of
 commit c49cca4). A routed stage can stop on a pin without access and run
-again: the lane's hold ECO did so once in the build of commit ac5748c
-(`u_reference.held_beat[0]`, a scan input) and the top's first ECO once in
-this build (`u_stream_in.queue_data[0][121]`, a scan input).
+again: in this build the lane's hold ECO did so once
+(`u_reference.held_beat[0]`, a scan input) and the top's first ECO once
+(`u_stream_in.queue_data[0][121]`, a scan input), as in the builds before.
 
 ## RTL freeze
 
@@ -234,14 +234,16 @@ four-state run and the lane's scan shift simulation.
 views (`make lane-views`, `make top-views`: LEF, Liberty for each corner in a
 session of its own, netlist and SPEF; the SDC is `constraints/`), runs
 `signoff` in full at both levels and then our own checks (`scan-sim`,
-`four-state`, `flat-timing`, `clock-targets`, `physical-targets`,
-`idle-power`, `ir-sum`). After the top's detailed route come two clock trim
+`four-state`, `flat-timing`, `boundary-timing`, `scan-enable`,
+`clock-targets`, `physical-targets`, `idle-power`, `ir-sum`), each of which
+fails on a missed target that `signoff/pending` does not list. After the top's detailed route come two clock trim
 passes (`flow/clock_trim.tcl`), the first pass of a scripted timing ECO
 (`flow/eco.tcl`), a third, flavour-only trim on the ECO's wires, the second
 ECO pass (it leaves the clock alone and repairs hold on the rerouted wires)
-and a slew stage that sizes the driver of any pin still over its limit
+a slew stage that sizes the driver of any pin still over its limit
 (`flow/slew_fix.tcl`), each on the extraction of the stage before
-(`flow/extract.tcl`). The top's global route sets the lane input budgets
+(`flow/extract.tcl`), and a stage that gives `scan_en`'s lane pins and reset
+gating repeater paths of their own from the port (`flow/scan_enable_fix.tcl`). The top's global route sets the lane input budgets
 before its repairs (`flow/lane_budgets.tcl`, which the ECO sources too) and
 ends with a route of every net from scratch. The lane's detailed route is followed by its
 extraction, the second ECO pass (`10_hold`) and a routing stage for router
@@ -279,7 +281,12 @@ without access), the ECO passes 17 and 18, and the slew stage 11. In the build o
 top from global placement at 10 threads, nothing beside it) global placement took 1.5
 minutes, the clock stage 3.5, global route 22, detailed route 21, the first trim 12, the
 ECO passes 39 in two runs (the first stopped on a pin without access) and 19, and the
-slew stage 1. `make handoff` then collects both levels' views with a manifest,
+slew stage 1. In the build of commit a47ab24 (both levels from synthesis, beside
+sign-off runs only) the lane's global route took 15 minutes, its detailed
+route 36 and its hold ECO 37 in two runs (the first stopped on a pin without
+access, as before), and the top's global route 19, detailed route 16, the
+first trim 9, the ECO passes 30 in two runs and 14, and the scan_en stage 9.
+`make handoff` then collects both levels' views with a manifest,
 and `make liberty-check` and `make boundary-timing` give the lane's Liberty
 against the lane and the lane budgets in the four placements.
 

@@ -26,6 +26,7 @@ e4c6e4f    every own target script exits non-zero on a missed target that no row
            (``scripts/scan_enable.tcl``): ``scan_en`` free in ``shift``, from
            the port to every SE pin, at the lane alone and on the flat top; the
            flat and boundary shift sessions leave it free too
+e6f2fc9    a rule removes its old verdict file before its session
 6d1fab2    in ``shift`` the top's SDC gives ``scan_en`` its 2000 ps against
            ``clk_reg`` as well, for chain 3 (its 86 SE pins had only the
            crossing bound for setup and no hold check)
@@ -33,6 +34,9 @@ b2bcd7a    a scripted ECO stage on the routed top, ``16_scan_en``
            (``flow/scan_enable_fix.tcl``), described below
 4d3fe14    the boundary sessions leave that ``clk_reg`` delay out, since the
            lanes' budgets count against ``clk`` alone
+76d2af5    the ECO's repeaters and nets take different names, and a lane's
+           path ends in two more repeaters
+abc9030    the pending row of the one miss left
 =========  ======================================================================
 
 A rule writes its ``.verdict`` file only when its session passes, and removes
@@ -42,8 +46,10 @@ Checks seen failing
 -------------------
 
 Each script ran once with a target set past the measured figure, in a scratch
-copy of the tree at commit 4d3fe14 (``sed`` on the one line) on the build
-below, with ``CHECKS_DIR`` in the scratch folder. Every one exited 1:
+copy of the tree (``sed`` on the one line) on the build below, with
+``CHECKS_DIR`` in the scratch folder: the lane's two at commit 2afce03, the
+top's three at commit 4d3fe14 and the last two at commit abc9030. Every one
+exited 1:
 
 =========================  ==============================  =========================================
 script                     scratch change                  last line
@@ -65,7 +71,7 @@ script                     scratch change                  last line
 ``check_floorplan.tcl``    an empty pending list           3 floorplan checks failed
 =========================  ==============================  =========================================
 
-Through make, ``PENDING=`` an empty file and ``make -W
+Through make (commit e6f2fc9), ``PENDING=`` an empty file and ``make -W
 scripts/physical_targets.tcl`` on the lane failed on the utilization, with
 no verdict file left, and the next ``make`` ran the session again and passed
 it with the row back. The real runs below failed the same way before the
